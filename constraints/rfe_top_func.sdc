@@ -65,7 +65,7 @@ set_output_delay {*}$outside -min 0 $raster_out
 # Scan ports on clk
 set scan_clk_in {}
 set scan_clk_out {}
-for {set chain 0} {$chain < 57} {incr chain} {
+for {set chain 0} {$chain < 61} {incr chain} {
     lappend scan_clk_in [get_ports "scan_in\[$chain\]"]
     lappend scan_clk_out [get_ports "scan_out\[$chain\]"]
 }
@@ -76,8 +76,8 @@ set_output_delay {*}$outside -max 365 $scan_clk_out
 set_output_delay {*}$outside -min 0 $scan_clk_out
 
 # Scan chain on pclk
-set scan_pclk_in [get_ports {scan_in[57]}]
-set scan_pclk_out [get_ports {scan_out[57]}]
+set scan_pclk_in [get_ports {scan_in[61]}]
+set scan_pclk_out [get_ports {scan_out[61]}]
 set_input_delay {*}$apb_outside -max 365 $scan_pclk_in
 set_input_delay {*}$apb_outside -min 0 $scan_pclk_in
 set_output_delay {*}$apb_outside -max 365 $scan_pclk_out

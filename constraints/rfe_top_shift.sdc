@@ -32,7 +32,7 @@ set apb_outside [at_mean_arrival pclk]
 # Ports on clk
 set scan_clk_in {}
 set scan_clk_out {}
-for {set chain 0} {$chain < 57} {incr chain} {
+for {set chain 0} {$chain < 61} {incr chain} {
     lappend scan_clk_in [get_ports "scan_in\[$chain\]"]
     lappend scan_clk_out [get_ports "scan_out\[$chain\]"]
 }
@@ -47,8 +47,8 @@ set_output_delay {*}$outside -max 4000 $core_out
 set_output_delay {*}$outside -min 0 $core_out
 
 # Ports on pclk
-set apb_in [get_ports {scan_in[57] paddr[*] psel penable pwrite pwdata[*]}]
-set apb_out [get_ports {scan_out[57] prdata[*] pready pslverr}]
+set apb_in [get_ports {scan_in[61] paddr[*] psel penable pwrite pwdata[*]}]
+set apb_out [get_ports {scan_out[61] prdata[*] pready pslverr}]
 
 set_input_delay {*}$apb_outside -max 4000 $apb_in
 set_input_delay {*}$apb_outside -min 0 $apb_in

@@ -45,8 +45,8 @@ Port                    Dir    Width   Edge    Meaning
 ``rst_n``               in     1       west    core reset, active low, asynchronous assertion
 ``scan_en``             in     1       west    scan shift enable, 0 in functional mode
 ``test_mode``           in     1       west    test mode, 0 in functional mode
-``scan_in``             in     58      west    scan chain inputs, unused in functional mode
-``scan_out``            out    58      west    scan chain outputs, 0 in the RTL
+``scan_in``             in     62      west    scan chain inputs, unused in functional mode
+``scan_out``            out    62      west    scan chain outputs, 0 in the RTL
 ``pclk``                in     1       west    APB clock, 10 ns, asynchronous to ``clk``
 ``presetn``             in     1       west    APB reset, active low, asynchronous assertion
 ``paddr``               in     12      west    APB byte address
@@ -74,7 +74,7 @@ Port                    Dir    Width   Edge    Meaning
 ======================  =====  ======  ======  ==============================================
 
 Scan chains are stitched during layout. Bits ``[6t+5:6t]`` of ``scan_in`` and ``scan_out`` are
-tile t's six chains, bits ``[56:48]`` are the top's chains on ``clk`` and bit 57 is the top's
+tile t's six chains, bits ``[60:48]`` are the top's chains on ``clk`` and bit 61 is the top's
 chain on ``pclk``. In the RTL ``scan_out`` is 0 and ``scan_in`` is not read.
 
 Ports of rfe_tile

@@ -313,7 +313,7 @@ Clock      ``func``             ``shift``  Use
 
 In ``shift`` mode ``scan_en`` and ``test_mode`` are 1, every clock gate is held open by its
 test enable, and the reset synchronizers are bypassed. In ``func`` mode both pins are 0 by
-case analysis. Each tile has six scan chains and the top ten, of which nine shift on ``clk``
+case analysis. Each tile has six scan chains and the top fourteen, of which thirteen shift on ``clk``
 and the last on ``pclk``. Scan is inserted during layout, and the RTL ties the scan outputs
 low.
 

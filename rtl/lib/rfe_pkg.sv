@@ -17,7 +17,7 @@ package rfe_pkg;
 
   // Scan chains
   localparam int TILE_SCAN_CHAINS = 6;
-  localparam int TOP_SCAN_CHAINS = 10;
+  localparam int TOP_SCAN_CHAINS = 14;
   localparam int SCAN_CHAINS = TILES * TILE_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
   // Configuration defaults
