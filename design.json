@@ -71,7 +71,8 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=order",
-      "+test=wake"
+      "+test=wake",
+      "+test=release"
     ]
   },
   "spec": "doc/spec.rst",

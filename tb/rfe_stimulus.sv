@@ -427,6 +427,30 @@ package rfe_stimulus_pkg;
       end
     endfunction
 
+    // One cluster ends a batch with an empty box and sends its next batch at once
+    function void empty_end(input map_t map, input int cluster, input int tile, input int other);
+      record_t records[$];
+      records.push_back(record_for_tile(map, tile, 0, pick(0, 65535)));
+      records.push_back(empty_eob());
+      add_batch(cluster, records);
+      records.delete();
+      records.push_back(record_for_tile(map, tile, 1, pick(0, 65535)));
+      records.push_back(record_for_tile(map, other, 0, pick(0, 65535)));
+      records.push_back(record_for_tile(map, tile, 2, pick(0, 65535)));
+      add_batch(cluster, records);
+    endfunction
+
+    // One-record batches into one tile from every cluster
+    function void single_batches(input map_t map, input int tile, input int rounds);
+      for (int r = 0; r < rounds; r++) begin
+        for (int c = 0; c < CLUSTERS; c++) begin
+          record_t records[$];
+          records.push_back(record_for_tile(map, tile, CLUSTERS * r + c, pick(0, 65535)));
+          add_batch(c, records);
+        end
+      end
+    endfunction
+
     // Triangles with no block in some destination, culled ones and ones at the screen edge
     function void empty_cases();
       record_t records[$];

@@ -40,8 +40,8 @@ module rfe_tb;
   logic presetn;
   logic scan_en;
   logic test_mode;
-  logic [57:0] scan_in;
-  logic [57:0] scan_out;
+  logic [rfe_pkg::SCAN_CHAINS-1:0] scan_in;
+  logic [rfe_pkg::SCAN_CHAINS-1:0] scan_out;
 
   // APB
   logic [11:0] paddr;
@@ -155,6 +155,8 @@ module rfe_tb;
   longint beats_delivered;
   longint blocks_delivered;
   longint records_accepted;
+  int link_records[CLUSTERS];
+  int triangles_sent[TILES];
   int release_count[CLUSTERS];
   logic [7:0] last_blk_valid;
   logic [7:0] last_blk_ready;
@@ -284,6 +286,7 @@ module rfe_tb;
         model.accept(c, rec_data[c * 144 +: 144]);
         accepted[c] = 1'b1;
         records_accepted++;
+        link_records[c]++;
       end else if (window && window_rec_clusters[c]) begin
         window_miss($sformatf("cluster %0d link took no record", c));
       end
@@ -329,6 +332,9 @@ module rfe_tb;
           fail(text);
         end
         blocks_delivered++;
+        if (blk_data[t * 96 + 54]) begin
+          triangles_sent[t]++;
+        end
       end
       if (window && window_blk_tiles[t] && !(blk_valid[t] && blk_ready[t])) begin
         window_miss($sformatf("tile %0d block link moved no record", t));
@@ -567,11 +573,14 @@ module rfe_tb;
 
   task automatic apb_write(input logic [11:0] address, input logic [31:0] data, input bit expect_error = 0,
                            input bit now = 0);
-    logic [31:0] unused;
+    logic [31:0] read_data;
     logic error;
-    apb_access(1'b1, address, data, unused, error, now);
+    apb_access(1'b1, address, data, read_data, error, now);
     if (error !== expect_error) begin
       fail($sformatf("APB write %h to %h: pslverr %b, expected %b", data, address, error, expect_error));
+    end
+    if (read_data !== 32'h0) begin
+      fail($sformatf("APB write %h to %h: prdata %h, expected 0", data, address, read_data));
     end
   endtask
 
@@ -899,9 +908,27 @@ module rfe_tb;
     apb_write(ADDRESS_BEATS, 32'd0, 1);
     apb_write(ADDRESS_BEATS, 32'd9, 1);
     apb_expect(ADDRESS_BEATS, 32'hF, 32'd6, "staged beats after refused writes");
+    apb_write(ADDRESS_BEATS, 32'h0000_0013, 1);
+    apb_expect(ADDRESS_BEATS, 32'hFFFF_FFFF, 32'd6, "staged beats after a write with high bits set");
     apb_read(12'h028, data, 1);
     if (data !== 32'h0) fail($sformatf("unmapped address read %h", data));
     apb_write(12'h400, 32'h1, 1);
+
+    // Refuse writes to the read-only registers and to misaligned addresses
+    apb_write(ADDRESS_STATUS, 32'h0000_0007, 1);
+    apb_write(ADDRESS_ACTIVE_BEATS, 32'h0000_0005, 1);
+    apb_expect(ADDRESS_ACTIVE_BEATS, 32'hFFFF_FFFF, 32'd3, "active beats after a refused write");
+    apb_expect(ADDRESS_STATUS, 32'hFFFF_FFFE, 32'h0, "status after a refused write");
+    apb_write(ADDRESS_MAP + 12'h001, 32'hFFFF_FFFF, 1);
+    data = 32'(rfe_geometry::default_map());
+    apb_expect(ADDRESS_MAP, 32'hFFFF_FFFF, data, "staged map word 0 after a misaligned write");
+    apb_read(ADDRESS_MAP + 12'h002, data, 1);
+    if (data !== 32'h0) fail($sformatf("misaligned address read %h", data));
+
+    // Write a commit of zero with nothing pending
+    apb_write(ADDRESS_COMMIT, 32'hFFFF_FFFE);
+    apb_expect(ADDRESS_COMMIT, 32'hFFFF_FFFF, 32'h0, "no commit after a write of zero");
+    apb_expect(ADDRESS_ACTIVE_BEATS, 32'hFFFF_FFFF, 32'd3, "active beats after a write of zero to commit");
 
     // Reset the APB side at each offset of a commit handshake
     current_map = map_a;
@@ -1058,6 +1085,89 @@ module rfe_tb;
     drain(1000, "one tile fetching alone");
   endtask
 
+  // Release pulses so far over all clusters
+  function automatic int releases();
+    int count;
+    count = 0;
+    foreach (release_count[c]) count += release_count[c];
+    return count;
+  endfunction
+
+  // Batch ends and releases in the protocol model's corner cases
+  task automatic run_release();
+    map_t map;
+    int held_from[CLUSTERS];
+    int taken;
+    int released;
+    int gap;
+    map = rfe_geometry::default_map();
+    commit_config(map, 2);
+
+    // End a batch of cluster 3 with an empty box while the tiles wait at cluster 0
+    // Every token names cluster 0, so cluster 3's head cannot retire. Its buffer holds four
+    // records, rec_ready stays low, and nothing leaves the block until cluster 0 ends a batch.
+    $display("empty end of batch on cluster 3 while the tiles wait at cluster 0");
+    held_from = link_records;
+    expect_quiet = 1;
+    stim.empty_end(map, 3, 2, 6);
+    repeat (200) next_cycle();
+    expect_quiet = 0;
+    if (link_records[3] - held_from[3] != 4) begin
+      fail($sformatf("cluster 3 link took %0d records while its head was held, expected 4",
+                     link_records[3] - held_from[3]));
+    end
+    for (int c = 0; c < CLUSTERS; c++) begin
+      if (c != 3 && link_records[c] != held_from[c]) begin
+        fail($sformatf("cluster %0d link took a record that was never sent", c));
+      end
+    end
+    if (rec_ready[3] !== 1'b0) begin
+      fail("cluster 3 ready with four records held");
+    end
+    stim.close_round();
+    drain(4000, "empty end of batch");
+
+    // Fill the four batch markers of tile 3 behind its held attribute link
+    // With one beat per triangle, the output register and the skid register take the first
+    // two triangles' beats, which finishes them. The tile then takes four more ends of batch,
+    // one per marker, and no more until the link moves. Only the first two batches release.
+    $display("batch markers of tile 3 filled behind a held attribute link");
+    commit_config(map, 1);
+    taken = triangles_sent[3];
+    released = releases();
+    attr_hold = 8'b0000_1000;
+    stim.single_batches(map, 3, 2);
+    repeat (300) next_cycle();
+    if (triangles_sent[3] - taken != 6) begin
+      fail($sformatf("tile 3 took %0d triangles with its markers held, expected 6", triangles_sent[3] - taken));
+    end
+    if (releases() - released != 2) begin
+      fail($sformatf("%0d releases with the markers of tile 3 held, expected 2", releases() - released));
+    end
+    apb_expect(ADDRESS_STATUS, 32'h1, 32'h0, "status busy with the markers held");
+    attr_hold = '0;
+    drain(4000, "markers freed");
+
+    // Let a record's done pulse meet the take of its batch's end
+    // Record A and, a swept gap later, the end of batch B go to tile 4, so that in some gap A
+    // finishes in the cycle in which B is taken. B's release must still wait for B's beat.
+    $display("record done in the cycle its batch's end is taken, gaps 0 to 30");
+    gap = 0;
+    while (gap <= 30) begin
+      record_t records[$];
+      int sent;
+      sent = link_records[0];
+      stim.queue[0].push_back(stim.record_for_tile(map, 4, 2 * gap, stim.pick(0, 65535)));
+      while (link_records[0] == sent) next_cycle();
+      repeat (gap) next_cycle();
+      records.push_back(stim.record_for_tile(map, 4, 2 * gap + 1, stim.pick(0, 65535)));
+      stim.add_batch(0, records);
+      stim.close_round();
+      drain(2000, $sformatf("done and take %0d cycles apart on the link", gap));
+      gap++;
+    end
+  endtask
+
   // Run selection
   initial begin
     errors = 0;
@@ -1117,7 +1227,11 @@ module rfe_tb;
     last_attr_valid = '0;
     for (int c = 0; c < CLUSTERS; c++) begin
       accepted[c] = 1'b0;
+      link_records[c] = 0;
       release_count[c] = 0;
+    end
+    for (int t = 0; t < TILES; t++) begin
+      triangles_sent[t] = 0;
     end
 
     $display("run %s, seed %0d, clock period %0.3f ns", test, seed, period_ns);
@@ -1136,6 +1250,7 @@ module rfe_tb;
       "apb_reset": run_apb_reset();
       "order": run_order();
       "wake": run_wake();
+      "release": run_release();
       default: fail({"unknown test ", test});
     endcase
 
