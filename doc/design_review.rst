@@ -81,8 +81,8 @@ run does not yet exist.
      - ``presetn`` asserted between the two edges of the request synchronizer lets the core
        side copy a cleared or half-cleared staged map.
      - serious
-     - A launched commit always completes in full. The request flop and the staged
-       configuration are outside the APB reset.
+     - A launched commit always completes in full. The request flop is outside the APB
+       reset, and the staged configuration clears with it only while no commit is pending.
      - ``+test=apb_reset`` (``presetn`` at sixteen offsets 5 ns apart through the handshake,
        then a probe of every map entry: old map or new, never a mix)
    * - L4

@@ -429,8 +429,8 @@ Address    Name              Access  Reset value                  Meaning
 ``0x024``  ``ACTIVE_BEATS``  RO      ``0x00000006``               bits 3:0, active beats per triangle
 =========  ================  ======  ===========================  ==================================
 
-The reset values of ``MAP0`` to ``MAP5`` and ``BEATS`` are set only by the power-up reset. An
-APB reset alone leaves them unchanged. Unused bits read as 0.
+The reset values of ``MAP0`` to ``MAP5`` and ``BEATS`` are set by the power-up reset, and by
+an APB reset alone while no commit is pending. Unused bits read as 0.
 
 APB transfers
 -------------
@@ -532,8 +532,10 @@ APB reset alone
 While ``presetn`` is low, and until its synchronizer releases, ``pready`` is low, so a
 transfer in progress waits. ``pready`` falls with ``presetn`` itself, so no transfer
 completes while the APB registers are in reset. The APB response registers and status synchronizers are cleared.
-The staged map, the staged beats and the commit handshake are not touched, so a launched
-commit completes in full and the active configuration is never changed or torn. The ``clk``
+The commit handshake is not touched. The staged map and beats return to the default map and 6
+beats, except while a commit is pending: a launched commit holds them until the ``clk`` side
+has taken them, so it completes in full and the active configuration is never torn. Once the
+commit is acknowledged, the staged values clear if ``presetn`` is still low. The ``clk``
 domain and all ``clk`` ports are unaffected. ``pready`` rises at the first ``pclk`` edge after
 the synchronized release, and an access in the first cycle after it completes normally.
 
@@ -542,7 +544,7 @@ Power-up reset
 
 When ``rst_n`` and ``presetn`` are low at the same time for at least two ``pclk`` edges, the
 commit request and the staged configuration are cleared as well, to the default map and 6
-beats. This is the reset to use at power-up. Without it the request could power up high and
+beats, even with a commit pending. This is the reset to use at power-up. Without it the request could power up high and
 commit an unknown staged map.
 
 Contention

@@ -333,12 +333,12 @@ map that is about to change. This wait also covers the one cycle by which the to
 tile's synchronizers may release apart.
 
 An APB reset alone clears the APB slave's registers and keeps ``pready`` low until its
-synchronized release. It never touches the commit request, the acknowledge synchronizer or
-the staged configuration, so a launched commit always completes in full and the active map
-is never torn.
+synchronized release. It never touches the commit request or the acknowledge synchronizer,
+and it clears the staged configuration only while no commit is pending, so a launched commit
+always completes in full and the active map is never torn.
 
-The power-up reset is both resets asserted together. Only it clears the commit request and
-the staged configuration. Without it the request could power up high and commit an unknown
+The power-up reset is both resets asserted together. Only it clears the commit request, and
+it clears the staged configuration even with a commit pending. Without it the request could power up high and commit an unknown
 staged map.
 
 In test mode each reset synchronizer passes its reset input straight through. Its output is
