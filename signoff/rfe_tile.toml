@@ -67,17 +67,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Scan flops are swapped in and the six chains stitched in layout. The ports stand in the RTL with scan_out tied low and scan_in unread."
 
-# Constant and unread ports
-[[allow]]
-what = "constant_output"
-names = ["scan_out"]
-reason = "scan_out is tied low in the RTL until the chains are stitched in layout."
-
-[[allow]]
-what = "unread_input"
-names = ["scan_in"]
-reason = "scan_in is read only once the chains are stitched in layout."
-
 [[allow]]
 what = "unread_input"
 names = ["rec_data[137]", "rec_data[138]", "rec_data[139]", "rec_data[140]", "rec_data[141]", "rec_data[142]", "rec_data[143]"]

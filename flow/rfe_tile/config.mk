@@ -34,7 +34,7 @@ export POST_FLOORPLAN_TCL = $(TILE_SCRIPTS)/scan_swap.tcl
 export PDN_TCL = $(TILE_SCRIPTS)/tile_pdn.tcl
 
 # Routing layers
-export MIN_ROUTING_LAYER = M1
+export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M6
 
@@ -44,9 +44,28 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY_LB_ADDON = 0.20
 export TILE_SCAN_CHAINS = 6
 export TILE_SCAN_CHAIN_LIMIT = 1000
+export SCAN_OWN_CHAINS = $(TILE_SCAN_CHAINS)
+export SCAN_FIRST_CHAIN = 0
+export SCAN_CHAIN_LIMIT = $(TILE_SCAN_CHAIN_LIMIT)
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
 export POST_GLOBAL_PLACE_TCL = $(TILE_SCRIPTS)/scan_stitch.tcl
 
 # Timing repair
 # Hold inside the tile reads a few picoseconds worse in flat timing of the
 # top than alone, so the tile keeps 10 ps of hold margin.
 export HOLD_SLACK_MARGIN = 10
+
+# Clock tree
+# The tree's own timing repair is skipped, and the hook reads the constraints
+# again once the tree stands, so that port budgets follow its mean arrival.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(TILE_SCRIPTS)/tile_cts_pre.tcl
+export POST_CTS_TCL = $(TILE_SCRIPTS)/cts_repair.tcl
+
+# Build the tree of low-threshold buffers
+# Their shorter insertion delay is a smaller share of the period lost to
+# on-chip variation between the trees of the top and the tiles.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+
+# Routing
+export SKIP_REPORT_METRICS = 1

@@ -7,7 +7,8 @@ TILE_BUILD ?= $(abspath build)/rfe_tile
 TILE_SDC ?= $(abspath constraints/rfe_tile_func.sdc)
 TILE_THREADS ?= 4
 OPENROAD ?= openroad
-TILE_IMAGE ?= $(abspath runs/img/rfe_tile_place.png)
+TILE_IMAGE_STAGE ?= 6_final
+TILE_IMAGE ?= $(abspath runs/img/rfe_tile_$(TILE_IMAGE_STAGE).png)
 
 TILE_RTL := rtl/lib/rfe_pkg.sv \
             $(filter-out %/rfe_pkg.sv,$(sort $(wildcard rtl/lib/*.sv))) \
@@ -29,7 +30,7 @@ TILE_DONT_USE_LAYOUT = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQx4*
 # would synthesize again.
 TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(TILE_BUILD)/orfs TILE_BUILD=$(TILE_BUILD) \
-  SDC_FILE=$(TILE_SDC) NUM_CORES=$(TILE_THREADS) OPENROAD_EXE=$(LAYOUT_EXE) \
+  SDC_FILE=$(TILE_SDC) LAYOUT_SDC=$(TILE_SDC) NUM_CORES=$(TILE_THREADS) OPENROAD_EXE=$(LAYOUT_EXE) \
   DONT_USE_CELLS="$(TILE_DONT_USE_LAYOUT)" \
   -o $(TILE_RESULTS)/1_2_yosys.v -o $(TILE_RESULTS)/1_2_yosys.sdc
 
@@ -43,16 +44,17 @@ tile_def = mkdir -p $(TILE_DEF) && [ $(TILE_DEF)/$(1).def -nt $(TILE_RESULTS)/$(
 TILE_SYNTH_VARS = WC_NLDM_LIB_FILES TECH_LEF SC_LEF ADDITIONAL_LEFS PLATFORM_DIR \
                   TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT
 
-.PHONY: tile-synth tile-floorplan tile-place-global tile-place tile-abstract tile-check tile-equiv tile-image tile-ci
+.PHONY: tile-synth tile-floorplan tile-place-global tile-place tile-cts tile-route tile-final tile-abstract tile-check tile-equiv tile-image tile-ci
 
 # Record the content of the synthesis inputs
 # The stamp changes only when a file's content does, so a fresh checkout or a
 # touched file redoes nothing.
-TILE_SYNTH_INPUTS = $(TILE_RTL) $(TILE_SDC) $(TOOLS_DIR)/synth.tcl $(TILE_CONFIG)
+TILE_SYNTH_INPUTS = $(TILE_RTL) $(TILE_SDC) $(TOOLS_DIR)/synth.tcl
 
 $(TILE_BUILD)/synth/inputs.sha256: FORCE
 	mkdir -p $(@D)
 	sha256sum $(TILE_SYNTH_INPUTS) > $@.new
+	$(TILE_ORFS) -s $(addprefix print-,$(TILE_SYNTH_VARS) CORNER ASAP7_USE_VT) >> $@.new
 	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 FORCE:
@@ -86,26 +88,65 @@ $(TILE_RESULTS)/1_synth.odb: $(TILE_NETLIST)
 
 tile-synth: $(TILE_RESULTS)/1_synth.odb
 
+# Settings and scripts that each layout stage reads
+# A change in their content removes that stage's results and the later ones.
+TILE_STAGE_SETTINGS_2 = TILE_UTILIZATION TILE_CORE_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+  MIN_CLK_ROUTING_LAYER DONT_USE_CELLS PRE_FLOORPLAN_TCL FOOTPRINT_TCL POST_FLOORPLAN_TCL PDN_TCL
+TILE_STAGE_FILES_2 = tile_floorplan.tcl tile_pins.tcl scan_swap.tcl scan_cells.tcl tile_pdn.tcl
+TILE_STAGE_SETTINGS_3 = GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN PLACE_DENSITY_LB_ADDON POST_GLOBAL_PLACE_TCL \
+  SCAN_OWN_CHAINS SCAN_FIRST_CHAIN SCAN_CHAIN_LIMIT SCAN_PORT_BUFFER HOLD_SLACK_MARGIN
+TILE_STAGE_FILES_3 = scan_stitch.tcl
+TILE_STAGE_SETTINGS_4 = SKIP_CTS_REPAIR_TIMING PRE_CTS_TCL POST_CTS_TCL CTS_ARGS CTS_BUF_LIST HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
+TILE_STAGE_FILES_4 = tile_cts_pre.tcl cts_repair.tcl
+TILE_STAGE_SETTINGS_5 = ROUTING_LAYER_ADJUSTMENT PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL SKIP_INCREMENTAL_REPAIR
+TILE_STAGE_FILES_5 =
+TILE_STAGE_SETTINGS_6 = FILL_CELLS
+TILE_STAGE_FILES_6 =
+
+tile_stamp = $(TILE_ORFS) -s $(addprefix print-,$(TILE_STAGE_SETTINGS_$(1))) | \
+  flow/stage_stamp.sh $(TILE_RESULTS) $(TILE_BUILD)/stamps $(1) $(addprefix flow/scripts/,$(TILE_STAGE_FILES_$(1)))
+
 # Floorplan, pins, scan flops, taps and power grid
 tile-floorplan: tile-synth
+	$(call tile_stamp,2)
 	$(TILE_ORFS) floorplan
 	$(call tile_def,2_floorplan)
 
 # Global placement, scan chains stitched by location
 tile-place-global: tile-floorplan
+	$(call tile_stamp,3)
 	$(TILE_ORFS) 3_3_place_gp
 	$(call tile_def,3_3_place_gp)
 
 # Repair and detailed placement
 tile-place: tile-place-global
+	$(call tile_stamp,3)
 	$(TILE_ORFS) place
 	$(call tile_def,3_place)
+
+# Clock tree, with the root gate next to the clock pin, and repair
+tile-cts: tile-place
+	$(call tile_stamp,4)
+	$(TILE_ORFS) cts
+	$(call tile_def,4_cts)
+
+# Global and detailed routing
+tile-route: tile-cts
+	$(call tile_stamp,5)
+	$(TILE_ORFS) route
+	$(call tile_def,5_route)
+
+# Fill, final reports and the GDS
+tile-final: tile-route
+	$(call tile_stamp,6)
+	$(TILE_ORFS) finish
+	$(call tile_def,6_final)
 
 # Abstract and timing views for the top
 # The views come from the placed tile until the routed one exists, so the
 # source stage is a setting. Each corner's view is written in a session of its
 # own, and the abstract with the slow one.
-TILE_ABSTRACT_STAGE ?= 3_place
+TILE_ABSTRACT_STAGE ?= 6_final
 TILE_ABSTRACT ?= $(TILE_BUILD)/abstract
 TILE_VIEW_CORNERS = slow fast typical
 TILE_VIEWS = $(TILE_ABSTRACT)/rfe_tile.lef $(foreach corner,$(TILE_VIEW_CORNERS),$(TILE_ABSTRACT)/rfe_tile_$(corner).lib)
@@ -142,12 +183,18 @@ tile-equiv: tile-place
 	cd $$(realpath $(TILE_BUILD)/equiv) && $(EQUIV_CMD) job.yaml > equiv.log 2>&1; \
 	  status=$$?; tail -5 equiv.log; exit $$status
 
-# Draw the placed tile
-tile-image: tile-place
+# Draw the tile at a stage
+tile-image:
 	mkdir -p $(dir $(TILE_IMAGE))
-	DEF_FILE=$(TILE_DEF)/3_place.def IMAGE_FILE=$(TILE_IMAGE) QT_QPA_PLATFORM=offscreen \
+	DEF_FILE=$(TILE_DEF)/$(TILE_IMAGE_STAGE).def IMAGE_FILE=$(TILE_IMAGE) QT_QPA_PLATFORM=offscreen \
 	  $(TILE_ORFS) OPENROAD_EXE=$(shell command -v $(OPENROAD)) run \
 	  RUN_SCRIPT=$(abspath flow/scripts/tile_image.tcl) RUN_LOG_NAME_STEM=image
+
+# Report insertion, skew and the root gate's gating check of the routed tile
+tile-clock-report:
+	ODB_FILE=6_final.odb SDC_NAME=6_final.sdc ROOT_GATES=u_clock_gate.u_icg REPORT_FILE=$(TILE_BUILD)/clock.rpt \
+	  $(call tile_run,clock_report.tcl,clock_report)
+	head -3 $(TILE_BUILD)/clock.rpt
 
 # Run what CI holds the tile to
 tile-ci: tile-check tile-equiv

@@ -2,8 +2,9 @@
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set chain_count $::env(TILE_SCAN_CHAINS)
-set chain_limit $::env(TILE_SCAN_CHAIN_LIMIT)
+set chain_count $::env(SCAN_OWN_CHAINS)
+set first_chain $::env(SCAN_FIRST_CHAIN)
+set chain_limit $::env(SCAN_CHAIN_LIMIT)
 
 # Snake through bands of eight rows
 # A band that high holds about a dozen flops across half a column, so
@@ -76,6 +77,34 @@ proc remove_dead_driver { net } {
   }
 }
 
+# Put a buffer between a scan port and the chain
+# The ports that the chains take over had only a tie cell or nothing behind
+# them, and every switching port needs a cell of its own. An input port keeps
+# its net, and the buffer drives a new net for the chain, which is returned.
+# An output port moves to a new net that the buffer drives.
+proc port_buffer { port net is_output } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)]
+  set name [regsub -all {[^A-Za-z0-9]+} [$port getName] _]
+  set buffer [odb::dbInst_create $block $master scan_port_buffer_$name]
+  set new_net [odb::dbNet_create $block scan_port_$name]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $new_net
+  if { $is_output } {
+    $port disconnect
+    $port connect $new_net
+  }
+
+  # Place it inside the core, level with the port
+  set core [$block getCoreArea]
+  lassign [cell_centre $port] x y
+  set x [expr { min(max($x, [$core xMin]), [$core xMax] - [$master getWidth]) }]
+  set y [expr { min(max($y, [$core yMin]), [$core yMax] - [$master getHeight]) }]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $new_net
+}
+
 # Group the scan flops by clock
 set domains {}
 set seen [dict create]
@@ -83,10 +112,14 @@ foreach clock [all_clocks] {
   set flops {}
   foreach cell [all_registers -clock $clock -cells] {
     set inst [sta::sta_to_db_inst $cell]
-    if { ![string match SDFH* [[$inst getMaster] getName]] || [dict exists $seen [$inst getName]] } {
+    if { ![string match SDFH* [[$inst getMaster] getName]] } {
       continue
     }
-    dict set seen [$inst getName] 1
+    if { [dict exists $seen [$inst getName]] } {
+      utl::warn FLW 939 "[$inst getName] sees [get_name $clock] besides [dict get $seen [$inst getName]]; it stays on the first clock's chain."
+      continue
+    }
+    dict set seen [$inst getName] [get_name $clock]
     lappend flops $inst
   }
   if { [llength $flops] > 0 } {
@@ -103,19 +136,23 @@ foreach inst [$block getInsts] {
 if { $unclocked > 0 } {
   utl::error FLW 931 "$unclocked scan flops have no clock."
 }
+set domains [lsort -decreasing -command { apply { {a b} {
+  expr { [llength [lindex $a 1]] - [llength [lindex $b 1]] } } } } $domains]
 if { [llength $domains] > $chain_count } {
   utl::error FLW 932 "[llength $domains] clock domains need more than $chain_count chains."
 }
 
 # Share the chains among the domains by their flop counts
+# Each smaller domain takes at least one chain, and the largest, which comes
+# first, takes the rest.
 set shares {}
 set left $chain_count
-foreach domain [lrange $domains 0 end-1] {
+foreach domain [lrange $domains 1 end] {
   set share [expr { max(1, round($chain_count * double([llength [lindex $domain 1]]) / $total)) }]
   lappend shares $share
   incr left -$share
 }
-lappend shares $left
+set shares [linsert $shares 0 $left]
 
 # Cut each domain into columns, one chain each
 # Each chain runs south through the west half of its column and back north
@@ -155,7 +192,7 @@ foreach chain $chains {
 
 # Stitch each chain from scan_in to scan_out
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
-set index 0
+set index $first_chain
 foreach chain $ordered {
   lassign $chain clock order
   set input_port [$block findBTerm "scan_in\[$index\]"]
@@ -168,6 +205,7 @@ foreach chain $ordered {
     set net [odb::dbNet_create $block "scan_in\[$index\]"]
     $input_port connect $net
   }
+  set net [port_buffer $input_port $net 0]
   set length 0
   set previous [cell_centre $input_port]
   set position 0
@@ -188,10 +226,10 @@ foreach chain $ordered {
   }
   set tie_net [$output_port getNet]
   $output_port disconnect
-  $output_port connect $net
   if { $tie_net != "NULL" } {
     remove_dead_driver $tie_net
   }
+  port_buffer $output_port $net 1
   set size [llength $order]
   puts [format "Scan chain %d on %s: %d flops, %.0f um, ends on %s" $index $clock $size \
     [expr { double($length) / $dbu }] [[lindex $order end] getName]]
@@ -200,7 +238,66 @@ foreach chain $ordered {
   }
   incr index
 }
-close $report
-if { $index != $chain_count } {
-  utl::error FLW 936 "Stitched $index chains, not $chain_count."
+if { $index - $first_chain != $chain_count } {
+  utl::error FLW 936 "Stitched [expr { $index - $first_chain }] chains, not $chain_count."
 }
+
+# Bring the tiles' chains to the top's ports
+# Bits 6t to 6t+5 of scan_in and scan_out belong to tile t, which the layout
+# of the tile has stitched already.
+if { [info exists ::env(SCAN_TILE_CHAINS)] } {
+  set tile_chains $::env(SCAN_TILE_CHAINS)
+  set tile_insts {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      lappend tile_insts $inst
+    }
+  }
+  set tiles 0
+  foreach inst $tile_insts {
+    if { ![regexp {u_tile([0-9]+)$} [$inst getName] -> tile] } {
+      utl::error FLW 937 "Block [$inst getName] is not a numbered tile."
+    }
+    for { set chain 0 } { $chain < $tile_chains } { incr chain } {
+      set bit [expr { $tile * $tile_chains + $chain }]
+      set input_port [$block findBTerm "scan_in\[$bit\]"]
+      set output_port [$block findBTerm "scan_out\[$bit\]"]
+      set tile_input [$inst findITerm "scan_in\[$chain\]"]
+      set tile_output [$inst findITerm "scan_out\[$chain\]"]
+      if { $input_port == "NULL" || $output_port == "NULL" || $tile_input == "NULL" || $tile_output == "NULL" } {
+        utl::error FLW 938 "Tile $tile chain $chain has no port or pin."
+      }
+
+      # Feed the tile's scan input from the port
+      set net [$input_port getNet]
+      if { $net == "NULL" } {
+        set net [odb::dbNet_create $block "scan_in\[$bit\]"]
+        $input_port connect $net
+      }
+      set net [port_buffer $input_port $net 0]
+      set tie_net [$tile_input getNet]
+      $tile_input disconnect
+      $tile_input connect $net
+      if { $tie_net != "NULL" } {
+        remove_dead_driver $tie_net
+      }
+
+      # Drive the port from the tile's scan output
+      set net [$tile_output getNet]
+      if { $net == "NULL" } {
+        set net [odb::dbNet_create $block "tile_scan_${tile}_$chain"]
+        $tile_output connect $net
+      }
+      set tie_net [$output_port getNet]
+      $output_port disconnect
+      if { $tie_net != "NULL" } {
+        remove_dead_driver $tie_net
+      }
+      port_buffer $output_port $net 1
+      puts $report "$bit tile [$inst getName] $chain"
+    }
+    incr tiles
+  }
+  puts "Brought $tile_chains chains of each of $tiles tiles to the top's scan ports."
+}
+close $report

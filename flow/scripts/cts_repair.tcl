@@ -1,0 +1,20 @@
+# Timing repair after the clock tree
+
+# Read the constraints again
+# The port budgets count from the mean clock arrival, which needs the built
+# tree. The flow has dropped its own path to the constraints by this stage.
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair setup and hold, and legalize
+repair_timing_helper
+detailed_placement
+check_placement
+
+# Report the tree
+report_clock_skew
+report_clock_latency
+report_worst_slack -max
+report_worst_slack -min
