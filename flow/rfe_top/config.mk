@@ -23,6 +23,9 @@ export ASAP7_USE_VT = RVT LVT SLVT
 export TILE_ABSTRACT ?= $(TOP_ROOT)/build/rfe_tile/abstract
 export ADDITIONAL_LEFS = $(TILE_ABSTRACT)/rfe_tile.lef
 export ADDITIONAL_LIBS = $(TILE_ABSTRACT)/rfe_tile_slow.lib
+# The GDS of the routed tile is merged into the top's
+export TILE_GDS ?= $(TOP_ROOT)/build/rfe_tile/orfs/results/asap7/rfe_tile/base/6_final.gds
+export ADDITIONAL_GDS = $(TILE_GDS)
 
 # Corners
 export CORNERS = slow fast
@@ -36,13 +39,19 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_ABSTRACT)/rfe_tile_fast.lib
 # is not grown for them.
 export DIE_AREA = 0 0 350 233.28
 export CORE_AREA = 0.432 0.54 349.568 232.74
-export TOP_CHANNEL = 10
+# Channels near the 12 um limit give the strip above the tiles more height:
+# each micron of channel adds 2.3 um to the strip at 3:2.
+export TOP_CHANNEL = 11.0
 export TOP_SOUTH_MARGIN = 10
 export TOP_CROSSING_BOUND = 0.60
 export TOP_WEST_LOGIC = 24
 export TOP_PORT_BAND = 4
+# The centre guide holds the crossbars' control and the distribution stages.
+# At 70 um wide its wires overflowed the strip's horizontal layers in global
+# routing (run top-20), so it spreads over 110 um.
+export TOP_CENTER_WIDTH = 110
 export TILE_SCAN_CHAINS = 6
-export TOP_SCAN_CHAINS = 10
+export TOP_SCAN_CHAINS = 14
 export FOOTPRINT_TCL = $(TOP_SCRIPTS)/top_floorplan.tcl
 export TOP_PINS_TCL = $(TOP_SCRIPTS)/top_pins.tcl
 export TOP_BISECTION_TCL = $(TOP_SCRIPTS)/strip_bisection.tcl
@@ -63,6 +72,10 @@ export TOP_TILE_HALO = 2
 # VDD and VSS bumps sit on a 50 um grid from (25, 25) um and alternate by
 # column. The landing pad is the package's 16 um square.
 export PDN_TCL = $(TOP_SCRIPTS)/top_pdn.tcl
+# The strip keeps the rail stacks of one M7 strap in four of each net, so
+# that the stacks leave its M4 and M6 tracks free (run top-23).
+export POST_PDN_TCL = $(TOP_SCRIPTS)/top_pdn_post.tcl
+export TOP_STRIP_VIA_STEP = 4
 
 # Scan flops
 # The top's flops are swapped to their scan twins after the floorplan, as the tile's are,
@@ -88,4 +101,38 @@ export MAX_ROUTING_LAYER = M7
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.55
-export POST_GLOBAL_PLACE_TCL = $(TOP_BISECTION_TCL)
+# Each cell keeps a site free on each side, which leaves the strip's M2
+# room for pin access, where detailed routing stopped (run top-23).
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/top_global_place_post.tcl
+
+# Scan chains
+# The top's own flops form chains 48 to 61, thirteen on clk and the last on pclk,
+# and each tile's six chains come out on bits 6t to 6t+5.
+export SCAN_OWN_CHAINS = $(TOP_SCAN_CHAINS)
+export SCAN_FIRST_CHAIN = 48
+export SCAN_TILE_CHAINS = $(TILE_SCAN_CHAINS)
+export SCAN_CHAIN_LIMIT = 1000
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
+
+# Clock tree
+# The tree's own timing repair is skipped, and the hook reads the constraints
+# again once the tree stands, so that port budgets follow its mean arrival.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_SCRIPTS)/cts_repair.tcl
+
+# Build the tree of low-threshold buffers
+# Their shorter insertion delay is a smaller share of the period lost to
+# on-chip variation between the trees of the top and the tiles.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export SKIP_REPORT_METRICS = 1
+
+# Global routing
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_grt_pre.tcl
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(TOP_SCRIPTS)/top_final_pre.tcl
+
+# Settings of the router itself, which every repairing stage applies
+export LAYOUT_SETTINGS_TCL = $(TOP_ROOT)/tools/layout_settings.tcl

@@ -29,7 +29,7 @@ TOP_DONT_USE_LAYOUT = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQx4*
 # would synthesize again.
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD)/orfs TOP_BUILD=$(TOP_BUILD) \
-  TILE_ABSTRACT=$(TILE_ABSTRACT) SDC_FILE=$(TOP_SDC) NUM_CORES=$(TOP_THREADS) \
+  TILE_ABSTRACT=$(TILE_ABSTRACT) SDC_FILE=$(TOP_SDC) LAYOUT_SDC=$(TOP_SDC) NUM_CORES=$(TOP_THREADS) \
   OPENROAD_EXE=$(LAYOUT_EXE) DONT_USE_CELLS="$(TOP_DONT_USE_LAYOUT)" \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
@@ -39,17 +39,18 @@ top_run = $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/$(1)) RUN_LOG_NAME_S
 TOP_SYNTH_VARS = WC_NLDM_LIB_FILES TECH_LEF SC_LEF ADDITIONAL_LEFS PLATFORM_DIR \
                  TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT
 
-.PHONY: top-synth top-floorplan top-bumps top-place-global top-place top-image
+.PHONY: top-synth top-floorplan top-bumps top-place-global top-place top-cts top-global-route top-route top-final top-image
 
 # Record the content of the synthesis inputs
 # The stamp changes only when a file's content does, so a fresh checkout or a
 # touched file redoes nothing. The tile's views are among the inputs, because
 # a new view changes the top's timing and repair from synthesis on.
-TOP_SYNTH_INPUTS = $(TOP_RTL) $(TOP_SDC) $(TOOLS_DIR)/synth.tcl $(TOP_CONFIG) $(TOP_TILE_VIEWS)
+TOP_SYNTH_INPUTS = $(TOP_RTL) $(TOP_SDC) $(TOOLS_DIR)/synth.tcl $(TOP_TILE_VIEWS)
 
 $(TOP_BUILD)/synth/inputs.sha256: $(TOP_TILE_VIEWS) FORCE
 	mkdir -p $(@D)
 	sha256sum $(TOP_SYNTH_INPUTS) > $@.new
+	$(TOP_ORFS) -s $(addprefix print-,$(TOP_SYNTH_VARS) CORNER ASAP7_USE_VT) >> $@.new
 	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 FORCE:
@@ -81,8 +82,32 @@ $(TOP_RESULTS)/1_synth.odb: $(TOP_NETLIST)
 
 top-synth: $(TOP_RESULTS)/1_synth.odb
 
+# Settings and scripts that each layout stage reads
+# A change in their content removes that stage's results and the later ones.
+TOP_STAGE_SETTINGS_2 = DIE_AREA CORE_AREA TOP_CHANNEL TOP_SOUTH_MARGIN TOP_CROSSING_BOUND TOP_WEST_LOGIC TOP_CENTER_WIDTH \
+  TOP_PORT_BAND TILE_SCAN_CHAINS TOP_SCAN_CHAINS MACRO_PLACE_HALO MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y \
+  TOP_TILE_HALO TOP_BUMP_PITCH TOP_BUMP_ORIGIN TOP_BUMP_PAD TOP_BUMP_VOLTAGE MIN_ROUTING_LAYER \
+  MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER DONT_USE_CELLS FOOTPRINT_TCL TOP_PINS_TCL TOP_BISECTION_TCL \
+  MACRO_PLACEMENT_TCL PDN_TCL POST_PDN_TCL TOP_STRIP_VIA_STEP POST_FLOORPLAN_TCL TOP_BUMPS_TCL ADDITIONAL_LEFS
+TOP_STAGE_FILES_2 = top_floorplan.tcl top_pins.tcl strip_bisection.tcl top_tiles_check.tcl top_pdn.tcl \
+  top_pdn_post.tcl bumps.tcl scan_swap.tcl scan_cells.tcl
+TOP_STAGE_SETTINGS_3 = GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN PLACE_DENSITY POST_GLOBAL_PLACE_TCL \
+  CELL_PAD_IN_SITES_GLOBAL_PLACEMENT CELL_PAD_IN_SITES_DETAIL_PLACEMENT \
+  SCAN_OWN_CHAINS SCAN_FIRST_CHAIN SCAN_TILE_CHAINS SCAN_CHAIN_LIMIT SCAN_PORT_BUFFER HOLD_SLACK_MARGIN
+TOP_STAGE_FILES_3 = top_global_place_post.tcl scan_stitch.tcl strip_bisection.tcl ../../tools/layout_settings.tcl
+TOP_STAGE_SETTINGS_4 = SKIP_CTS_REPAIR_TIMING PRE_CTS_TCL POST_CTS_TCL CTS_ARGS CTS_BUF_LIST LAYOUT_SETTINGS_TCL HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
+TOP_STAGE_FILES_4 = cts_repair.tcl
+TOP_STAGE_SETTINGS_5 = ROUTING_LAYER_ADJUSTMENT PRE_GLOBAL_ROUTE_TCL LAYOUT_SETTINGS_TCL POST_GLOBAL_ROUTE_TCL SKIP_INCREMENTAL_REPAIR
+TOP_STAGE_FILES_5 = top_grt_pre.tcl ../../tools/layout_settings.tcl
+TOP_STAGE_SETTINGS_6 = FILL_CELLS PRE_FINAL_REPORT_TCL ADDITIONAL_GDS
+TOP_STAGE_FILES_6 = top_final_pre.tcl
+
+top_stamp = $(TOP_ORFS) -s $(addprefix print-,$(TOP_STAGE_SETTINGS_$(1))) | \
+  flow/stage_stamp.sh $(TOP_RESULTS) $(TOP_BUILD)/stamps $(1) $(addprefix flow/scripts/,$(TOP_STAGE_FILES_$(1)))
+
 # Outline, tiles, pins, guides, strip crossings, taps, power grid and bumps
 top-floorplan: top-synth
+	$(call top_stamp,2)
 	$(TOP_ORFS) floorplan
 	mkdir -p $(TOP_DEF)
 	ODB_FILE=2_floorplan.odb DEF_FILE=$(TOP_DEF)/2_floorplan.def $(call top_run,write_def.tcl,def_floorplan)
@@ -99,18 +124,44 @@ top-bumps: top-floorplan
 
 # Global placement, with the strip crossings counted again from placed cells
 top-place-global: top-floorplan
+	$(call top_stamp,3)
 	$(TOP_ORFS) 3_3_place_gp
 	ODB_FILE=3_3_place_gp.odb DEF_FILE=$(TOP_DEF)/3_3_place_gp.def $(call top_run,write_def.tcl,def_place_gp)
 
 # Repair and detailed placement
 top-place: top-place-global
+	$(call top_stamp,3)
 	$(TOP_ORFS) place
 	ODB_FILE=3_place.odb DEF_FILE=$(TOP_DEF)/3_place.def $(call top_run,write_def.tcl,def_place)
 
-# Draw the placed top, then shrink the picture for the documents
-top-image: top-place
+# Clock trees of clk and pclk, and repair
+top-cts: top-place
+	$(call top_stamp,4)
+	$(TOP_ORFS) cts
+	ODB_FILE=4_cts.odb DEF_FILE=$(TOP_DEF)/4_cts.def $(call top_run,write_def.tcl,def_cts)
+
+# Global routing and its repair, where routes and timing are judged
+top-global-route: top-cts
+	$(call top_stamp,5)
+	$(TOP_ORFS) $(TOP_RESULTS)/5_1_grt.odb
+
+# Detailed routing
+top-route: top-global-route
+	$(TOP_ORFS) route
+	ODB_FILE=5_route.odb DEF_FILE=$(TOP_DEF)/5_route.def $(call top_run,write_def.tcl,def_route)
+
+# Fill, final reports and the GDS
+top-final: top-route
+	$(call top_stamp,6)
+	$(TOP_ORFS) finish
+	ODB_FILE=6_final.odb DEF_FILE=$(TOP_DEF)/6_final.def $(call top_run,write_def.tcl,def_final)
+
+# Draw the top at a stage, then shrink the picture for the documents
+TOP_IMAGE_STAGE ?= 6_final
+
+top-image:
 	mkdir -p runs/img $(TOP_BUILD)/img
-	DEF_FILE=$(TOP_DEF)/3_place.def IMAGE_FILE=$(TOP_BUILD)/img/rfe_top_place_full.png QT_QPA_PLATFORM=offscreen \
-	  $(TOP_ORFS) OPENROAD_EXE=$(shell command -v $(OPENROAD)) run \
+	DEF_FILE=$(TOP_DEF)/$(TOP_IMAGE_STAGE).def IMAGE_FILE=$(TOP_BUILD)/img/rfe_top_$(TOP_IMAGE_STAGE)_full.png \
+	  QT_QPA_PLATFORM=offscreen $(TOP_ORFS) OPENROAD_EXE=$(shell command -v $(OPENROAD)) run \
 	  RUN_SCRIPT=$(abspath flow/scripts/top_image.tcl) RUN_LOG_NAME_STEM=image
-	magick $(TOP_BUILD)/img/rfe_top_place_full.png -resize 55% -colors 32 runs/img/rfe_top_place.png
+	magick $(TOP_BUILD)/img/rfe_top_$(TOP_IMAGE_STAGE)_full.png -resize 55% -colors 32 runs/img/rfe_top_$(TOP_IMAGE_STAGE).png

@@ -134,8 +134,9 @@ proc top_guides { } {
   set area(west) [list $core_margin $low $west_edge $column_top]
   set middle [expr { [$die xMax] / 2 }]
   set half_height [expr { ($cluster_low + $column_band_top) / 2 }]
-  set area(center) [list [expr { $middle - round(35 * $dbu) }] [expr { $half_height - round(12 * $dbu) }] \
-    [expr { $middle + round(35 * $dbu) }] [expr { $half_height + round(12 * $dbu) }]]
+  set center_half [expr { round($::env(TOP_CENTER_WIDTH) * $dbu / 2) }]
+  set area(center) [list [expr { $middle - $center_half }] [expr { $half_height - round(12 * $dbu) }] \
+    [expr { $middle + $center_half }] [expr { $half_height + round(12 * $dbu) }]]
   for { set c 0 } { $c < 8 } { incr c } {
     set area(cluster$c) [list [expr { max($c * $slice, $core_margin) }] $cluster_low \
       [expr { min(($c + 1) * $slice, [$die xMax] - $core_margin) }] $cluster_top]
