@@ -32,4 +32,17 @@ EQUIV_CMD = $(EQCHECK) --config
 # Simulation
 SIM_CMD = $(POPPY) sim
 
+# Sources from list $(1), the top modules $(2), and at most $(3) threads
+sim_sources = -f $(1) $(foreach top,$(2),--top $(top)) --threads $(3) --build-threads $(3)
+
+# Netlists with the cell models of file $(1), timing off
+sim_netlist = -v $(1) -nospecify
+
+# Switching activity of scope $(2) (dotted) into file $(1), from $(3) ps on
+sim_activity = --activity $(1) --activity-scope $(2) --activity-from $(3)
+
+# Gate-level simulation of a bench and file list, in four states and untimed
+# Arguments: bench module, file list, threads.
+GATE_SIM_CMD = env POPPY=$(POPPY) $(TOOLS_DIR)/gate_sim.sh
+
 endif
