@@ -6,12 +6,14 @@ SHELL := /bin/bash
 include flow/rfe_tile/flow.mk
 include flow/rfe_top/flow.mk
 include scripts/check_floorplan.mk
+include scripts/gate_sim.mk
+include scripts/flat_timing.mk
 -include model/model.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_OUT ?= build/signoff_ci
 
-.PHONY: help test early early-tile early-top ci signoff
+.PHONY: help test early early-tile early-top ci signoff handoff
 
 help:
 	@echo "make test            bench of the top on the RTL, as sign-off runs it (lock, design, bench, mutants)"
@@ -24,6 +26,7 @@ help:
 	@echo "make model           Murphi models of the record distribution (outside CI)"
 	@echo "make ci              everything that CI runs"
 	@echo "make signoff         every level to GDS and the whole sign-off run"
+	@echo "make handoff         GDS, netlist, SPEF, SDC, LEF and Liberty of both levels in build/handoff"
 
 # Bench, mutants and the sign-off configuration
 test:
@@ -40,7 +43,18 @@ early: early-tile early-top
 
 ci: test tile-ci test-floorplan-check check-floorplan-tile early
 
-# The routed flow is not built yet, so the whole run cannot be made
-signoff:
-	@echo "make signoff: the flow stops after placement; clock tree, routing and GDS are not built yet." >&2
-	@exit 1
+# Both levels to GDS, then the whole sign-off run of each, the tile first
+signoff: tile-final tile-abstract top-final
+	$(SIGNOFF) run signoff/rfe_tile.toml
+	$(SIGNOFF) run signoff/rfe_top.toml
+
+# Hand-off views of both levels for chip integration
+HANDOFF ?= build/handoff
+
+handoff: tile-final tile-abstract top-final
+	mkdir -p $(HANDOFF)/rfe_tile $(HANDOFF)/rfe_top
+	cp $(TILE_RESULTS)/6_final.gds $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef \
+	  $(TILE_RESULTS)/6_final.sdc $(TILE_VIEWS) $(HANDOFF)/rfe_tile/
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef \
+	  $(TOP_RESULTS)/6_final.sdc $(HANDOFF)/rfe_top/
+	ls -l $(HANDOFF)/rfe_tile $(HANDOFF)/rfe_top

@@ -6,7 +6,7 @@
 set level $::env(LEVEL)
 set def_file $::env(DEF_FILE)
 set config_file $::env(FLOW_CONFIG)
-set all_checks {settings utilization keepouts channels bisection pins orientation scan}
+set all_checks {settings utilization slvt keepouts channels bisection pins orientation scan}
 set checks $all_checks
 if { [info exists ::env(CHECKS)] } {
   set checks $::env(CHECKS)
@@ -14,10 +14,10 @@ if { [info exists ::env(CHECKS)] } {
 set utilization_target 58.0
 set utilization_tolerance 2.0
 set channel_limit 12.0
+set slvt_limit 32.0
 set expected_layer(tile) M6
 set expected_layer(top) M7
 set expected_chains(tile) 6
-set expected_chains(top) 58
 set failures 0
 
 if { $level ni {tile top} } {
@@ -183,6 +183,40 @@ if { "utilization" in $checks && $level eq "tile" } {
     pass utilization $text
   } else {
     fail utilization $text
+  }
+}
+
+# Check the SLVT share
+# Cells of each level count, the tiles at the top aside. Fill, decap and tap
+# cells are left out, because they switch nothing and the flow picks their
+# flavour, and so are end caps.
+if { "slvt" in $checks } {
+  set counted 0
+  set slvt 0
+  set left_out 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { [$master getType] eq "BLOCK" } {
+      continue
+    }
+    if { [is_filler $master] || [regexp {WELLTAP|ENDCAP} [$master getType]] || [regexp {^TAPCELL} [$master getName]] } {
+      incr left_out
+      continue
+    }
+    incr counted
+    if { [regexp {_SL$} [$master getName]] } {
+      incr slvt
+    }
+  }
+  set share [expr { $counted > 0 ? 100.0 * $slvt / $counted : 0.0 }]
+  set text [format "%d of %d cells are SLVT, %.1f%%, limit %.0f%%; %d fill, decap and tap cells left out" \
+    $slvt $counted $share $slvt_limit $left_out]
+  if { $counted == 0 } {
+    fail slvt "no cell to count"
+  } elseif { $share <= $slvt_limit } {
+    pass slvt $text
+  } else {
+    fail slvt $text
   }
 }
 
@@ -506,7 +540,7 @@ proc scan_loads { net depth } {
       lappend found [list flop $inst]
     } elseif { [$master getType] eq "BLOCK" && [regexp {^scan_in\[([0-9]+)\]$} $pin -> bit] } {
       lappend found [list tile $inst $bit]
-    } elseif { [regexp {^(BUF|INV|HB)} [$master getName]] } {
+    } elseif { [regexp {^(BUF|INV|CKINV|HB)} [$master getName]] } {
       foreach out [$inst getITerms] {
         if { [$out isOutputSignal] && [$out getNet] ne "NULL" } {
           lappend found {*}[scan_loads [$out getNet] [expr { $depth + 1 }]]
@@ -554,7 +588,19 @@ proc clock_root { inst } {
 
 # Check the scan chains
 # Tile chains pass through the top on bits 6t to 6t+5. The top's own chains
-# use the last ten bits, the last of them on pclk.
+# use the last TOP_SCAN_CHAINS bits, the last of them on pclk.
+if { "scan" in $checks && $level eq "top" } {
+  set tile_chains [setting TILE_SCAN_CHAINS]
+  set own_chains [setting TOP_SCAN_CHAINS]
+  if { [string is integer -strict $tile_chains] && [string is integer -strict $own_chains] } {
+    set tile_bits [expr { 8 * $tile_chains }]
+    set expected_chains(top) [expr { $tile_bits + $own_chains }]
+  } else {
+    set tile_bits 0
+    set expected_chains(top) 0
+  }
+  set pclk_chain [expr { $expected_chains(top) - 1 }]
+}
 if { "scan" in $checks } {
   set chains [dict create]
   set on_chain [dict create]
@@ -621,8 +667,8 @@ if { "scan" in $checks } {
       fail scan "chain on scan_in\[$bit\] does not end on scan_out\[$bit\]: [expr { $end eq {} ? {it stops} : $end }]"
       continue
     }
-    if { $level eq "top" && $bit < 48 } {
-      set expected [list [list "u_tile[expr { $bit / 6 }]" [expr { $bit % 6 }]]]
+    if { $level eq "top" && $bit < $tile_bits } {
+      set expected [list [list "u_tile[expr { $bit / $tile_chains }]" [expr { $bit % $tile_chains }]]]
       if { [llength $tile] != 1 || [lindex $tile 0 0] ne [lindex $expected 0 0] \
         || [lindex $tile 0 1] != [lindex $expected 0 1] || $length != 0 } {
         incr wrong
@@ -630,7 +676,7 @@ if { "scan" in $checks } {
       }
       continue
     }
-    set clock [expr { $level eq "top" && $bit == 57 ? "pclk" : "clk" }]
+    set clock [expr { $level eq "top" && $bit == $pclk_chain ? "pclk" : "clk" }]
     if { $clocks ne [list $clock] } {
       incr wrong
       fail scan "chain $bit is clocked by '$clocks', expected $clock"
