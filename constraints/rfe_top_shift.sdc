@@ -58,26 +58,25 @@ set_output_delay {*}$apb_outside -min 0 $apb_out
 # Crossings between pclk and clk
 # Bound the commit request, the staged map and beats it qualifies, and the status bits to one clk period,
 # because every such path ends in a synchronizer or in a register that a synchronized handshake loads
-set_max_delay 909 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# The bound starts at the registers, so that it leaves the tester's resets to their own input times
+set_max_delay 909 -ignore_clock_latency -from [all_registers -clock pclk] -to [get_clocks clk]
 
 # Drop the hold check from pclk to clk, because the tester's two clocks have no fixed phase
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # Bound the acknowledge and the synchronized status copies to one clk period, for the same reason
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay 909 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks pclk]
 
 # Drop the hold check from clk to pclk, because the tester's two clocks have no fixed phase
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
-# Asynchronous resets
-# Bound the core reset to one clk period, because it reaches the registers through the synchronizer bypass at any time
-set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]
+# Resets
+# Time the core reset as a tester input on clk, because test mode passes it
+# around the synchronizer straight to the registers, and the tester changes it
+# only at its own input time of a shift cycle
+set_input_delay {*}$outside -max 4000 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
-# Drop the hold check of the core reset, because the tester holds it steady while the chains shift
-set_false_path -hold -from [get_ports rst_n]
-
-# Bound the APB reset to one clk period, because it reaches the registers through the synchronizer bypass at any time
-set_max_delay 909 -ignore_clock_latency -from [get_ports presetn]
-
-# Drop the hold check of the APB reset, because the tester holds it steady while the chains shift
-set_false_path -hold -from [get_ports presetn]
+# Time the APB reset as a tester input on pclk, for the same reason
+set_input_delay {*}$apb_outside -max 4000 [get_ports presetn]
+set_input_delay {*}$apb_outside -min 0 [get_ports presetn]

@@ -131,6 +131,11 @@ export SKIP_REPORT_METRICS = 1
 # Global routing
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_grt_pre.tcl
 
+# Repair after detailed routing
+# Setup, hold and slew misses that sign-off found on the routed top (run
+# top-26) are repaired on extracted wires, which the router's own command does.
+export POST_DETAIL_ROUTE_TCL = $(TOP_ROOT)/tools/eco_route.tcl
+
 # Final report
 export PRE_FINAL_REPORT_TCL = $(TOP_SCRIPTS)/top_final_pre.tcl
 
