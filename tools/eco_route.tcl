@@ -6,4 +6,4 @@
 # analysis in the functional constraints, so its buffer tree is repaired
 # only when repair_design is told to take such ports too.
 repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] \
-  -design_args [list -case_ports] -setup_margin 5 -hold_margin 5
+  -design_args [list -case_ports] -setup_margin 5 -hold_margin 10
