@@ -74,12 +74,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Scan flops are swapped in and the chains stitched in layout. The ports stand in the RTL with scan_out tied low and scan_in unread."
 
-# Constant outputs and unread inputs
-[[allow]]
-what = "constant_output"
-names = ["freq_data[22]", "freq_data[23]", "freq_data[46]", "freq_data[47]", "freq_data[70]", "freq_data[71]", "freq_data[94]", "freq_data[95]", "freq_data[118]", "freq_data[119]", "freq_data[142]", "freq_data[143]", "freq_data[166]", "freq_data[167]", "freq_data[190]", "freq_data[191]"]
-reason = "The two top bits of each bank request are zero by the interface."
-
 [[allow]]
 what = "unread_input"
 names = ["rec_data[137]", "rec_data[138]", "rec_data[139]", "rec_data[140]", "rec_data[141]", "rec_data[142]", "rec_data[143]", "rec_data[281]", "rec_data[282]", "rec_data[283]", "rec_data[284]", "rec_data[285]", "rec_data[286]", "rec_data[287]", "rec_data[425]", "rec_data[426]", "rec_data[427]", "rec_data[428]", "rec_data[429]", "rec_data[430]", "rec_data[431]", "rec_data[569]", "rec_data[570]", "rec_data[571]", "rec_data[572]", "rec_data[573]", "rec_data[574]", "rec_data[575]", "rec_data[713]", "rec_data[714]", "rec_data[715]", "rec_data[716]", "rec_data[717]", "rec_data[718]", "rec_data[719]", "rec_data[857]", "rec_data[858]", "rec_data[859]", "rec_data[860]", "rec_data[861]", "rec_data[862]", "rec_data[863]", "rec_data[1001]", "rec_data[1002]", "rec_data[1003]", "rec_data[1004]", "rec_data[1005]", "rec_data[1006]", "rec_data[1007]", "rec_data[1145]", "rec_data[1146]", "rec_data[1147]", "rec_data[1148]", "rec_data[1149]", "rec_data[1150]", "rec_data[1151]"]

@@ -132,9 +132,12 @@ export SKIP_REPORT_METRICS = 1
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_grt_pre.tcl
 
 # Repair after detailed routing
-# Setup, hold and slew misses that sign-off found on the routed top (run
-# top-26) are repaired on extracted wires, which the router's own command does.
-export POST_DETAIL_ROUTE_TCL = $(TOP_ROOT)/tools/eco_route.tcl
+# The hook delays the APB reset ahead of its synchronizer and buffers the
+# scan enable's tree, then the router's own command repairs setup, hold and
+# slew on extracted wires (runs top-26 and top-27).
+export POST_DETAIL_ROUTE_TCL = $(TOP_SCRIPTS)/top_route_post.tcl
+export ROUTED_REPAIR_TCL = $(TOP_ROOT)/tools/eco_route.tcl
+export TOP_RESET_DELAY_STAGES = 6
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(TOP_SCRIPTS)/top_final_pre.tcl
