@@ -8,6 +8,7 @@ include flow/rfe_top/flow.mk
 include scripts/check_floorplan.mk
 include scripts/gate_sim.mk
 include scripts/flat_timing.mk
+include scripts/power.mk
 -include model/model.mk
 
 SIGNOFF ?= signoff
@@ -30,7 +31,7 @@ help:
 
 # Bench, mutants and the sign-off configuration
 test:
-	$(SIGNOFF) run signoff/rfe_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/test
+	$(SIGNOFF) run signoff/rfe_top.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/test
 
 # Sign-off's early checks: the tile on its placed DEF, the top on its netlist
 early-tile: tile-place
