@@ -15,14 +15,5 @@ for { set stage 0 } { $stage < $::env(TOP_RESET_DELAY_STAGES) } { incr stage } {
   set_dont_touch $buffer
 }
 
-# Buffer the scan enable's tree for slew
-# The functional constraints hold scan_en at 0, so the timer sees no slew on
-# its tree and repairs none, and 17 scan enable pins were over their slew limit
-# (run top-27). The case analysis is lifted for this repair alone.
-estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
-
-# Repair timing on extracted wires and route again
+# Repair the scan enable's tree and the timing on extracted wires, and route again
 source $::env(ROUTED_REPAIR_TCL)
