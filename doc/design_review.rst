@@ -273,3 +273,30 @@ run does not yet exist.
        asserted at once, so it falls with ``presetn``.
      - ``+test=apb_reset`` (``pready`` low at every ``pclk`` edge of an APB reset; fails on
        the earlier design)
+   * - C11
+     - The first stitch of the top put its 12,232 ``clk`` registers on nine chains of 1,359
+       flops, well over the aim of about 1,000 a chain, which lengthens every shift pattern.
+     - minor
+     - The top has fourteen chains of its own, thirteen on ``clk`` of 940 or 941 flops and one
+       on ``pclk`` of 245, and ``scan_in`` and ``scan_out`` grow to 62 bits.
+     - ``make scan-sim-top`` on the routed netlists (62 of 62 chains shift their length)
+   * - C12
+     - The strip's horizontal crossings pass an M7 strap every 5.4 um, and each strap's via
+       stacks from the rails took a track of M4 and M6 at every row, so global routing of
+       the top overflowed in stripes at the straps and detailed routing stopped at 6,410
+       violations (top-23).
+     - serious
+     - Each rail keeps the stacks of one strap in four, staggered from rail to rail, the
+       channels are planned at 11 um, which makes the strip 3.2 um taller, and cells keep a
+       free site on each side. The thinned rails raise the strip's static drop to 6.8% at
+       peak load, over the top's share of 1.8%, which stays open.
+     - top-26 (118 tracks of overflow, no router violation); sign-off's drop check of top-28
+       fails
+   * - C13
+     - In shift mode the resets pass the bypassed synchronizers to every register, and the
+       one-period bound on them, copied from ``func``, failed on the trees behind them
+       (-347 ps) and on ``presetn`` to ``pready``.
+     - minor
+     - In ``shift`` the resets are timed as the tester's inputs on their own clocks, and six
+       buffers ahead of the APB reset synchronizer's reset pins meet its removal check.
+     - sign-off's slack check of top-28 (45 of 45 items pass)

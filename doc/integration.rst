@@ -16,9 +16,9 @@ integrate ``rfe_top`` alone and need the tile's views only to read the top's hie
 View                Content
 ==================  ==============================================================
 GDS                 ``rfe_top`` with the tiles merged in, and ``rfe_tile``
-LEF                 abstract of each level, pins and routing blockages up to M9
-Liberty             each level at the slow and fast corners, written from the
-                    routed layout
+LEF                 abstract of ``rfe_tile``, pins and routing blockages up to M6
+Liberty             ``rfe_tile`` at the slow, typical and fast corners, each
+                    written in a session of its own from the routed layout
 Netlist             Verilog of each level after routing, scan chains stitched
 SPEF                extracted parasitics of each level
 SDC                 the constraints of each level for the ``func`` and ``shift``
@@ -26,8 +26,11 @@ SDC                 the constraints of each level for the ``func`` and ``shift``
 IR maps             static drop per rail at peak-load power, at both levels
 ==================  ==============================================================
 
-The Makefile builds every view from a clean checkout with the installed tools. Figures that
-rest on an estimate are marked as such in the run records.
+``make handoff`` builds the GDS, netlist, SPEF and SDC of both levels and the tile's LEF and
+Liberty views into ``build/handoff`` from a clean checkout with the installed tools. The
+top's own LEF and Liberty views are not written yet, and the IR maps are the sign-off run's
+``ir/NET.voltage.csv`` of each level. Figures that rest on an estimate are marked as such in
+the run records.
 
 Clocks
 ======
@@ -109,8 +112,8 @@ west         M4, M6      ``clk``, ``rst_n``, ``pclk``, ``presetn``, APB, ``scan_
                          ``test_mode``, ``scan_in``, ``scan_out``
 ===========  ==========  =================================================================
 
-Pins are placed by the floorplan script, and the LEF gives their final positions. The
-outline is 3:2, 408.24 x 272.16 um at the top's placement run top-2. The block uses M1 to M7 for signals, and
+Pins are placed by the floorplan script, and the DEF gives their final positions. The
+outline is 3:2, 414.72 x 276.48 um (run top-26). The block uses M2 to M7 for signals, and
 M8 and M9 for power only.
 
 Power

@@ -397,7 +397,26 @@ within 100 ps of tree ahead of its registers, which leaves 229 ps for the route.
 crossbar's gate takes the tiles' ``freq_valid`` outputs in the same way, within the top's
 545 ps share of those paths.
 
-Measured at the first routed run: not yet measured.
+The trees are built of low-threshold buffers at both levels, and the top's of its own gates
+and buffers down to the tiles' clock pins. The tile's root gate is moved under its clock pin
+before the tree is built. The routed figures are these.
+
+=======================================================  ======================  =========
+Figure                                                   Value                   Run
+=======================================================  ======================  =========
+Tile root gate to clock pin                              1.55 um                 tile-8
+Tile insertion below the pin, slow corner, routed        249.5 to 265.4 ps       tile-8
+Tile skew (sign-off)                                     18.1 ps                 tile-8
+Tile mean arrival (sign-off, SS / TT / FF)               232 / 168 / 132 ps      tile-8
+Gating check of the tile's root gate, setup / hold       +126.0 / +176.4 ps      tile-8
+Top ``clk`` tree, built (tiles' pins to top registers)   233.3 to 495.9 ps       top-26
+Top ``pclk`` tree, built                                 148.2 to 167.8 ps       top-26
+=======================================================  ======================  =========
+
+The tile's insertion came out 5 to 20 ps over the 245 ps share, and the gating check of its
+root gate still holds 126 ps. The top's registers sit at about 480 ps, balanced to the tiles'
+pins plus their internal arrival. The tiles' views give the internal arrival at the slow
+corner as 237 to 281 ps.
 
 Floorplan
 =========
@@ -425,7 +444,7 @@ Die and channels
 ----------------
 
 The array is four tiles wide with five channels, between the tiles and at the east and west
-ends. The floorplan script takes the width nearest to four tiles and five 10 um channels on
+ends. The floorplan script takes the width nearest to four tiles and five 11 um channels on
 the site and M5 grids, sets the height to two thirds of it, and shares the rest of the width
 among the channels. A channel separates the rows and a margin lies below the south row. The
 strip above the north row takes the rest of the height.
@@ -433,21 +452,21 @@ strip above the north row takes the rest of the height.
 =============  ============================================================
 Figure         Value
 =============  ============================================================
-Die width      408.24 um
-Die height     272.16 um (3:2)
-Channels       9.72 to 10.15 um between columns and at the ends, 10.26 um
+Die width      414.72 um
+Die height     276.48 um (3:2)
+Channels       10.75 to 11.23 um between columns and at the ends, 11.07 um
                between the rows, against the limit of 12 um
-Rows           south row from y = 10.26 um, north row from y = 110.16 um
-North strip    from y = 199.80 um, 72.36 um tall
+Rows           south row from y = 10.26 um, north row from y = 111.24 um
+North strip    from y = 201.15 um, 75.33 um tall
 =============  ============================================================
 
 =======  ========  ============  ============
 Column   x (um)    North tile    South tile
 =======  ========  ============  ============
-0        9.936     ``u_tile0``   ``u_tile1``
-1        109.728   ``u_tile2``   ``u_tile3``
-2        209.088   ``u_tile4``   ``u_tile5``
-3        308.880   ``u_tile6``   ``u_tile7``
+0        11.232    ``u_tile0``   ``u_tile1``
+1        111.888   ``u_tile2``   ``u_tile3``
+2        212.976   ``u_tile4``   ``u_tile5``
+3        313.632   ``u_tile6``   ``u_tile7``
 =======  ========  ============  ============
 
 Every tile has orientation R0. Tiles are numbered by column, so tile 2k is the north tile of
@@ -457,11 +476,11 @@ North strip
 -----------
 
 In the strip the pins and logic of each cluster sit together in cluster order from west to
-east, each in a slice of 408.24 / 8 = 51.03 um. The link buffers of a cluster lie in a band
+east, each in a slice of 414.72 / 8 = 51.84 um. The link buffers of a cluster lie in a band
 under its own pins along the north edge of the strip. Each tile column's output registers,
 request FIFO ports and response registers lie in a band above that column. The crossbars'
 control (``rfe_record_control``, ``rfe_distribute`` and ``rfe_fetch_arbiter``) lies in a guide
-of 70 x 24 um in the middle of the strip, halfway between the clusters at its two ends, so
+of 110 x 24 um in the middle of the strip, halfway between the clusters at its two ends, so
 that each decision reaches any cluster or column in half the strip. APB, configuration and
 reset logic sit at the west end. Placement is timing driven.
 
@@ -499,6 +518,13 @@ After placement the most crowded cut of a 2 um sweep holds 2,971 crossings, 69.8
 tracks (top-2). The bound is missed after placement, and this is open. The flow reports the
 miss and does not yet grow the die. Meeting the bound at the placed count needs about 4,600
 tracks, a strip about 6 um taller, and the 3:2 outline then widens the die by about 9 um.
+
+With 11 um channels the strip is 75.33 um tall and holds 4,431 tracks. The routed top
+(top-26) has 2,845 crossings at the centre cut (64.2%) and 3,130 at the most crowded cut of
+the sweep (70.6%), so the bound is still missed. It routes nonetheless, because the guide of
+the crossbars' control is 110 um wide, every cell keeps a free site on each side, and the
+strip's rail stacks are thinned (see the power grid), which the 60% bound on raw tracks did
+not assume.
 
 Pins
 ----
@@ -540,16 +566,17 @@ M9 strap within the pad. The bumps are the only feed points of the top's analysi
 ============  ==================  ==================
 Tile column   VDD column offset   VSS column offset
 ============  ==================  ==================
-0             15.06 um            65.06 um
-1             15.27 um            65.27 um
-2             15.91 um            65.91 um
-3             16.12 um            66.12 um
+0             13.77 um            63.77 um
+1             13.11 um            63.11 um
+2             12.02 um            62.02 um
+3             11.37 um            61.37 um
 ============  ==================  ==================
 
-Offsets count from each tile's west edge. The south row sees bump rows 14.74 and 64.74 um
-above its lower edge, and the north row 14.84 and 64.84 um. Because the column pitch of the
-array is close to the 100 um pitch of each rail, every tile has one column of each rail over
-it, at offsets that differ by up to 1.1 um between the placements. The drop is still analyzed
+Offsets count from each tile's west edge, for the die of 414.72 um (top-26). The south row
+sees bump rows 14.74 and 64.74 um above its lower edge, and the north row 13.76 and 63.76 um.
+Because the column pitch of the array is close to the 100 um pitch of each rail, every tile
+has one column of each rail over it, at offsets that differ by up to 2.4 um between the
+placements. The drop is still analyzed
 at all eight placements.
 
 Budgets
@@ -571,7 +598,26 @@ Sum at each placement                      2.4%                 16.8 mV
 Sum at 1.25 times peak-load power          3.0%                 21.0 mV
 =========================================  ===================  ==========
 
-Measured at the first routed run: not yet measured.
+The trees are built of low-threshold buffers at both levels, and the top's of its own gates
+and buffers down to the tiles' clock pins. The tile's root gate is moved under its clock pin
+before the tree is built. The routed figures are these.
+
+=======================================================  ======================  =========
+Figure                                                   Value                   Run
+=======================================================  ======================  =========
+Tile root gate to clock pin                              1.55 um                 tile-8
+Tile insertion below the pin, slow corner, routed        249.5 to 265.4 ps       tile-8
+Tile skew (sign-off)                                     18.1 ps                 tile-8
+Tile mean arrival (sign-off, SS / TT / FF)               232 / 168 / 132 ps      tile-8
+Gating check of the tile's root gate, setup / hold       +126.0 / +176.4 ps      tile-8
+Top ``clk`` tree, built (tiles' pins to top registers)   233.3 to 495.9 ps       top-26
+Top ``pclk`` tree, built                                 148.2 to 167.8 ps       top-26
+=======================================================  ======================  =========
+
+The tile's insertion came out 5 to 20 ps over the 245 ps share, and the gating check of its
+root gate still holds 126 ps. The top's registers sit at about 480 ps, balanced to the tiles'
+pins plus their internal arrival. The tiles' views give the internal arrival at the slow
+corner as 237 to 281 ps.
 
 Peak load
 ---------
@@ -819,7 +865,9 @@ core reset. Each run is selected by a plusarg (``+test=NAME``).
      - passes
    * - ``apb_reset``
      - APB reset in mid traffic and at sixteen offsets of a commit, a write in the first cycle
-       after it, and register errors.
+       after it, and register errors: writes to the read-only registers, a ``BEATS`` word with
+       high bits, misaligned accesses and a commit word of zero. Every write checks that
+       ``prdata`` stays 0.
      - passes
    * - ``order``
      - End-of-batch order with tile 5 held, empty and culled triangles, a release withheld
@@ -828,6 +876,12 @@ core reset. Each run is selected by a plusarg (``+test=NAME``).
    * - ``wake``
      - One record to each idle tile, a core reset while idle, one tile at one record per
        cycle, and one tile fetching alone.
+     - passes
+   * - ``release``
+     - An end of batch with an empty box while the tiles wait at cluster 0 (four records
+       held, nothing leaves), one tile's four markers filled behind its held attribute link
+       (six triangles taken and two releases until the link moves), and a record's done pulse
+       swept across the take of its batch's end over link gaps of 0 to 30 cycles.
      - passes
 
 The release check in every run fails a release that comes before the bank model has returned
@@ -847,7 +901,7 @@ The counterexamples of the protocol model become these cases:
      - A cluster ends a batch with an empty box and sends its next batch at once. Every tile
        skips the end of batch, the next batch waits for the other clusters' ends, one release
        comes for the empty batch, and nothing hangs.
-     - ``random`` (empty ends of batch in every round). No directed case yet.
+     - ``release``, ``random``
    * - End of batch under back-pressure (L1)
      - Tile 5 is held by its ready inputs on cluster 2 while cluster 3's end of batch covers
        only tile 0 and is followed by a record for tile 5. Tile 5 keeps batch order, and
@@ -857,12 +911,13 @@ The counterexamples of the protocol model become these cases:
      - One tile's attribute link is held while every cluster sends it one-record batches. The
        tile stops passing ends of batch while its four markers are held, and every release
        comes once, in order, after the link is freed.
-     - No directed case yet.
+     - ``release``
    * - Take and done in one cycle
      - Beats per triangle 1. Record A and, g cycles later, end of batch B go to one tile, and
        the attribute ready is toggled so that A's done pulse falls in the cycle in which B is
-       taken, for g from 0 to 10. The release waits for B.
-     - ``random`` (release check). No directed case yet.
+       taken, for g from 0 to 30 with the links always ready, which makes A's done meet B's
+       take at g = 12 on the current RTL. The release waits for B.
+     - ``release``
    * - Credit returned in the deciding cycle
      - One tile takes back-to-back records from one cluster. It takes one record per cycle
        while not stalled, none is lost or duplicated, and every credit is back at the end.
@@ -870,6 +925,28 @@ The counterexamples of the protocol model become these cases:
 
 The sustained run measures the stated throughput and gives the activity for power. The peak
 and idle runs give the activity for drop and idle power, each analyzed alone.
+
+Coverage
+--------
+
+Sign-off measures line and branch coverage of the RTL over all runs together, and counts each
+module once however often it is instantiated. The runs reach every counted line and branch at
+both levels: 812 lines and 335 branches at the top, and 410 lines and 146 branches in the
+tile, against a bar of 90%. No code is excluded. Sign-off leaves out four points in constant
+functions, such as the default map. Full coverage does not show that a corner case happened
+in the right cycle, so the ``release`` run makes the protocol model's counterexamples
+directly. Each of its cases was seen to fail in a scratch copy of the RTL with the fault that
+it targets: a marker that holds the count from before the take, a tile that passes an end of
+batch with its markers full, and an end of batch pending only for its destinations. From RTL
+freeze on, ``make test`` and so CI run the coverage check as well.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit d6f64d0, the last change to ``rtl/``, which gave the top fourteen
+scan chains of its own after the first stitch put 1,359 flops on each of nine. Both levels
+were routed and signed off from it. A later RTL change must name the sign-off report, the
+review row or the failing test that asks for it.
 
 Mutants
 -------

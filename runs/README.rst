@@ -288,3 +288,143 @@ uncertainties; before the clock tree, clocks are ideal and hold is only indicati
      - not run
      - 43,150 synthesized, 65,406 placed
      - `top_placement.rst <top_placement.rst>`_
+   * - tile-6
+     - rfe_tile
+     - routed, whole sign-off run (4 checks failed)
+     - +18.8
+     - 0
+     - +7.9
+     - 0 (router)
+     - passed
+     - 23,966 synthesized
+     - `tile_route.rst <tile_route.rst>`_
+   * - tile-7
+     - rfe_tile
+     - routed; sign-off stopped at the structure check
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0 (router)
+     - not run
+     - low-threshold tree
+     - `tile_route.rst <tile_route.rst>`_
+   * - tile-8
+     - rfe_tile
+     - routed, whole sign-off run: SIGNOFF PASS
+     - +18.0
+     - 0
+     - +8.8
+     - 0 (router)
+     - passed
+     - 27,964 placed, 23,958 logic
+     - `tile_route.rst <tile_route.rst>`_
+   * - top-19
+     - rfe_top
+     - clock tree
+     - -49.6
+     - not recorded
+     - +3.2
+     - not routed
+     - not run
+     - 11,703 hold buffers
+     - `top_route.rst <top_route.rst>`_
+   * - top-20
+     - rfe_top
+     - clock tree with -max_skew 30, not kept
+     - -21.6
+     - not recorded
+     - -70.7
+     - not routed
+     - not run
+     - 13,004 hold buffers
+     - `top_route.rst <top_route.rst>`_
+   * - top-21
+     - rfe_top
+     - global route; legalization failed after it
+     - not recorded
+     - not recorded
+     - not recorded
+     - 31,444
+     - not run
+     - 44,924 buffers added by the repair
+     - `top_route.rst <top_route.rst>`_
+   * - top-22
+     - rfe_top
+     - global route and its repair
+     - -4.1
+     - not recorded
+     - not recorded
+     - 7,869
+     - not run
+     - not recorded
+     - `top_route.rst <top_route.rst>`_
+   * - top-23
+     - rfe_top
+     - detailed route of top-22, stopped
+     - not recorded
+     - not recorded
+     - not recorded
+     - 6,410 router violations
+     - not run
+     - not recorded
+     - `top_route.rst <top_route.rst>`_
+   * - top-24
+     - rfe_top
+     - global route and its repair
+     - -39.2
+     - not recorded
+     - not recorded
+     - 6,430
+     - not run
+     - centre guide 110 um
+     - `top_route.rst <top_route.rst>`_
+   * - top-25
+     - rfe_top
+     - global route and its repair
+     - +14.1
+     - 0
+     - met
+     - 2,125
+     - not run
+     - die 414.72 x 276.48 um
+     - `top_route.rst <top_route.rst>`_
+   * - top-26
+     - rfe_top
+     - routed; sign-off timing only
+     - -14.7
+     - -87
+     - -48.0
+     - 118, 0 router violations
+     - not run
+     - not recorded
+     - `top_route.rst <top_route.rst>`_
+   * - top-27
+     - rfe_top
+     - routed, repaired on extracted wires; whole sign-off run stopped after its power check
+     - +9.0 (router's reading)
+     - 0
+     - -0.1 at FF (sign-off)
+     - 0 (router)
+     - not run
+     - not recorded
+     - `top_route.rst <top_route.rst>`_
+   * - top-28
+     - rfe_top
+     - routed, whole sign-off run: SIGNOFF FAIL (drop, scan enable slew, tile scan inputs)
+     - slack check passed
+     - 0
+     - slack check passed
+     - 0 (router)
+     - see record
+     - 74,875 placed top cells
+     - `top_route.rst <top_route.rst>`_
+   * - top-29
+     - rfe_top
+     - routed with the scan enable's tree repaired; not signed off whole
+     - +6.4 (router's reading)
+     - 0
+     - +10.0 (router's reading)
+     - 0 (router)
+     - not run
+     - not recorded
+     - `top_route.rst <top_route.rst>`_

@@ -1,0 +1,117 @@
+Tile clock tree, routing and sign-off
+=====================================
+
+These runs take ``rfe_tile`` from its stitched placement to GDS and through the whole
+sign-off run. The root clock gate is moved under the clock pin before the tree
+(``flow/scripts/tile_cts_pre.tcl``), and the constraints are read again after the tree
+(``flow/scripts/cts_repair.tcl``), so that the port budgets count from the tree's mean
+arrival.
+
+tile-6: first routed tile
+-------------------------
+
+The tree was built of the flow's default buffers, which are of the flops' threshold
+voltage (RVT). Detailed routing ended with no violation.
+
+==========================  =========================================
+Figure                      Value
+==========================  =========================================
+Root gate to clock pin      1.0 um
+``clk`` insertion           284.4 to 313.0 ps, skew 28.6 ps
+WNS / hold after the tree   +9.5 ps / +10.0 ps
+Router violations           0
+Sign-off setup / hold       +18.8 ps / +7.9 ps
+Power at peak load          6.64 mW
+==========================  =========================================
+
+The whole sign-off run passed 23 checks and failed four: ``coverage`` and ``structure``
+because the pending list and two ``[[allow]]`` entries no longer matched anything (coverage
+was already above 90%, and the stitched chains drive ``scan_out``), ``record`` because the
+run had not been recorded, and ``electrical``::
+
+    fail port_buffers: 4 ports meet logic with no buffer or pad between:
+    scan_out[0], scan_out[1], scan_out[2], scan_out[3]
+
+The stitch connected the last flop of each chain straight to its port. It now puts a buffer
+between each scan port and its chain (``SCAN_PORT_BUFFER``).
+
+tile-7 and tile-8: low-threshold tree and scan port buffers
+-----------------------------------------------------------
+
+The tree is now built of low-threshold buffers (``CTS_BUF_LIST``), which shortened the
+insertion by about 45 ps, and so the top's, which balances to it. The first version of the
+port buffers moved each scan input port to a new net (tile-7), which the written netlist
+joined back to the port's own net, so that sign-off's structure check found the buffers'
+inputs undriven and the ports fighting them. In tile-8 an input port keeps its net and the
+buffer drives a new one for the chain.
+
+==========================  ===================  ===================
+Figure                      tile-6               tile-8
+==========================  ===================  ===================
+``clk`` insertion           284.4 to 313.0 ps    245.1 to 259.6 ps
+Skew                        28.6 ps              14.5 ps
+WNS after the tree          +9.5 ps              +23.0 ps
+Router violations           0                    0
+==========================  ===================  ===================
+
+``make tile-clock-report`` on the routed tile gives the insertion at its 5,818 registers as
+249.5 to 265.4 ps (mean 256.9 ps) with the routed wires, and the root gate's gating check
+with 126.0 ps of setup slack and 176.4 ps of hold slack.
+
+The whole sign-off run of tile-8 (``signoff run signoff/rfe_tile.toml --record``, 52 minutes
+at four jobs) passed::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   antenna      the kit has no antenna rules
+    N/A   macros       the layout holds no macro
+    PASS  size         2 of 2 items passed, 65 s
+    PASS  structure    7 of 7 items passed, 69 s
+    PASS  design       14 of 14 items passed, 72 s
+    PASS  placement    4 of 4 items passed, 87 s
+    PASS  lvs          7 of 7 items passed, 273 s
+    PASS  crossings    4 of 4 items passed, 277 s
+    PASS  equiv        5 of 5 items passed, 348 s
+    PASS  routing      6 of 6 items passed, 721 s
+    PASS  grid         7 of 7 items passed, 737 s
+    PASS  parasitics   3 of 3 items passed, 740 s
+    PASS  electrical   13 of 13 items passed, 741 s
+    PASS  slack        36 of 36 items passed, 742 s
+    PASS  corners      11 of 11 items passed, 742 s
+    PASS  coverage     3 of 3 items passed, 1301 s
+    PASS  bench        13 of 13 items passed, 1437 s
+    PASS  exceptions   3 of 3 items passed, 1957 s
+    PASS  constrained  19 of 19 items passed, 1958 s
+    PASS  clocks       10 of 10 items passed, 1958 s
+    PASS  sdc          22 of 22 items passed, 1960 s
+    PASS  rtl          6 of 6 items passed, 2443 s
+    PASS  power        3 of 3 items passed, 2456 s
+    PASS  gatesim      20 of 20 items passed, 2766 s
+    PASS  ir           2 of 2 items passed, 2805 s
+    PASS  drc          3 of 3 items passed, 2980 s
+    PASS  mutants      2 of 2 items passed, 3140 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS rfe_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+==========================  =========================================
+Figure (tile-8, sign-off)   Value
+==========================  =========================================
+Setup slack                 +18.0 ps (SS, ``func``)
+Hold slack                  +8.8 ps (FF), +13.4 ps (SS)
+Clock latency, skew         232 ps at SS, 18.1 ps
+Placed cells                27,964 (23,958 logic)
+Power at peak load          6.96 mW (clock 3.06 mW, leakage 0.05 mW)
+Static drop                 0.145% (1.0 mV), limit 0.6%
+Mutants                     93.3% of all, 95.0% in control
+==========================  =========================================
+
+Three mutants survive in the tile, all in the coarse walker's end-of-walk test
+(``rfe_coarse.sv`` lines 174 and 191). A wrong end there makes the walker end a block row
+one cycle early or late, and no run measures the walker's cycle count; they stay listed.
+
+.. image:: img/rfe_tile_6_final.png
+   :width: 400

@@ -1,0 +1,185 @@
+Top clock tree and routing
+==========================
+
+These runs take the top from its stitched placement through the clock tree and routing. Each
+uses the tile's views of the routed tile of the same session (``make tile-abstract``), and
+the top's constraints are read again after the tree, so that port budgets count from the
+tree's mean arrival.
+
+top-19: first tree of the stitched top
+--------------------------------------
+
+The top's chains were stitched after global placement (thirteen on ``clk`` of 940 or 941
+flops, one on ``pclk`` of 245, and the tiles' 48 chains brought to the west edge). The tree
+builder balanced the top's registers to the tiles' internal arrival, which the slow view
+gives as 287 to 303 ps: the top's registers came out at about 570 ps, and the tiles' pins at
+143 to 245 ps.
+
+==========================  =========================================
+Figure                      Value
+==========================  =========================================
+``clk`` latency             268.8 to 594.2 ps, tiles' pins included
+``pclk`` skew               9.2 ps
+Hold endpoints, buffers     6,581 endpoints, 11,703 hold buffers
+WNS / hold after repair     -49.6 ps / +3.2 ps
+==========================  =========================================
+
+The hold buffers sit in front of the link buffers' registers (1,871 data inputs and 1,100
+scan inputs) and of the fetch crossbar's. An input whose budget counts from the mean
+arrival, with its ``-min`` delay at 0, misses hold at every register that the tree clocks
+later than the mean, and 5% of a 570 ps latency is 28 ps of variation on top. A tree of
+low-threshold buffers at both levels shortens the latency and so the variation. A run with
+``-max_skew 30`` (top-20) changed nothing of this (300.8 to 633.3 ps, 13,004 hold buffers,
+-21.6 ps and -70.7 ps of hold left) and was not kept.
+
+top-21 and top-22: global routing
+---------------------------------
+
+The first global route of top-20 overflowed by 31,444 tracks (M6 11,740, M4 11,346, M2
+7,866). The repair after it then buffered 23,777 nets that run over the tiles against
+crosstalk, which sign-off does not time, and legalization failed 564 sites short. With those
+repairs left out (``tools/layout_settings.tcl``) and the global router's reserve cut to 5% on
+M4 to M7 before global routing (``flow/scripts/top_grt_pre.tcl``), where placement does not
+see it, the overflow fell to 7,869 tracks and setup reached -4.1 ps after repair.
+
+.. image:: img/top22_congestion.png
+   :width: 480
+
+The map (``scripts/congestion_map.py``, white at a third of the largest sum) puts nearly all
+of the overflow in the strip over the 70 um of the centre guide, with the crossbars' control
+and the eight distribution stages, in stripes at the M7 straps.
+
+top-23: detailed routing of top-22
+----------------------------------
+
+Detailed routing started from 51,753 violations and stopped after five rounds and 19 minutes
+at 6,410, with the router's note that the count fell too slowly to reach zero. Most were
+end-of-line keep-outs and shorts on M2 and M4 in the strip's centre::
+
+    Violations left: 1640 Lef58EolKeepOut on M2, 1210 Lef58EolKeepOut on M4,
+    791 Lef58SpacingEndOfLine on M2, 568 Short on M2, 501 Lef58SpacingEndOfLine on M4,
+    355 Short on M4, 212 Short on M6, 162 Cut Spacing on V3.
+
+top-24: a wider centre guide and low-threshold trees
+----------------------------------------------------
+
+The centre guide was widened from 70 to 110 um, and both levels build their trees of
+low-threshold buffers (the tile's latency fell from 284 to 313 ps to 245 to 262 ps).
+
+==========================  ===================  ===================
+Figure                      top-20 and top-22    top-24
+==========================  ===================  ===================
+``clk`` latency             300.8 to 633.3 ps    208.0 to 480.1 ps
+Hold buffers after tree     13,004               9,439
+WNS / hold after tree       -21.6 / -70.7 ps     +1.1 / +5.5 ps
+Overflow, global route      7,869                6,430
+WNS after global route      -4.1 ps              -39.2 ps
+==========================  ===================  ===================
+
+.. image:: img/top24_congestion.png
+   :width: 480
+
+The overflow spread over the wider guide but stayed in stripes at every M7 strap: each
+strap's via stacks from the rails take a track of M4 and of M6 at each of the strip's 133
+rows, and every horizontal crossing passes 75 straps. The worst setup path after global
+routing ends at the fetch crossbar's clock gate (``u_fetch_gate``), whose enable is timed
+against the gate's own early clock.
+
+top-25: taller strip, thinned stacks and padded cells
+-----------------------------------------------------
+
+Three changes came from top-23's report and top-24's map, all in the floorplan and
+placement settings:
+
+- The channels were planned at 11.0 um (10.7 to 11.2 um after snapping), which at 3:2 makes
+  the die 414.72 x 276.48 um and the strip 75.33 um tall, 3.2 um more.
+- The strip kept the rail stacks of one M7 strap in four of each net
+  (``flow/scripts/top_pdn_post.tcl``). 52,528 vias and pads were removed.
+- Each cell keeps a free site on each side in placement, for the M2 pin access where the
+  router stopped.
+
+==========================  ===================  ===================
+Figure                      top-24               top-25
+==========================  ===================  ===================
+``clk`` latency             208.0 to 480.1 ps    233.8 to 479.4 ps
+Hold buffers after tree     9,439                8,372
+WNS after the tree          +1.1 ps              +1.2 ps
+Overflow, global route      6,430                2,125
+WNS after global route      -39.2 ps             +14.1 ps
+==========================  ===================  ===================
+
+.. image:: img/top25_congestion.png
+   :width: 480
+
+What overflow was left stood in three narrow stripes, at the straps in the centre whose
+stacks were kept: every crossing still passes those straps at every row.
+
+top-26: staggered stacks
+------------------------
+
+Each rail now keeps the stacks of one strap in four, and the next rail of the same net the
+stacks of the next strap, so that every strap blocks a quarter of the rows and every rail
+still reaches its net's straps. ``check_power_grid`` finds the grid connected.
+
+==========================  ===================  ===================
+Figure                      top-25               top-26
+==========================  ===================  ===================
+Overflow, global route      2,125                118
+WNS after global route      +14.1 ps             +1.5 ps
+Hold after global route     met                  -13.7 ps (link buffer inputs)
+Router violations           not routed           0
+Detailed routing            not run              2 min 48 s at 8 threads
+==========================  ===================  ===================
+
+.. image:: img/top26_congestion.png
+   :width: 480
+
+Detailed routing went from 7,391 violations in its first round to none. The scan chains of
+the routed netlists of both levels shift their length (``make scan-sim-top`` with
+``GATE_TOP_STAGE=6_final GATE_TILE_STAGE=6_final``: 62 of 62 chains, longest 970 flops), and
+no checked control output of the routed top is unknown after the power-up reset
+(``make xsim-top``). The floorplan check of the routed top (``make
+check-floorplan-top-final``) passes on channels (widest 11.18 um), pins, orientation,
+keep-outs, SLVT (15.2% of cells) and scan, and fails on the strip's crossings: 64.3% of the
+tracks at the centre cut and 72.3% at the most crowded cut, against 60%.
+
+top-27: repair on extracted wires
+---------------------------------
+
+Sign-off's timing of top-26 (``signoff run signoff/rfe_top.toml --only
+slack,electrical,clocks``) found 11 setup misses at the response inputs (-14.7 ps), hold
+misses on scan inputs (-48.0 ps at SS, 30 endpoints), 17 scan enable pins over their slew
+limit, and, in shift mode, the resets' one-period bound failing on the trees behind the
+bypassed synchronizers (-347 ps, 1,117 endpoints) and on ``presetn`` to ``pready``. The route
+stage now ends with the router's repair on extracted wires (``tools/eco_route.tcl``), which
+took its own reading of setup from -26.5 to +9.0 ps and of hold from -51.5 to +5.1 ps, and in
+shift mode the resets are timed as the tester's inputs on their own clocks.
+
+The whole sign-off run of top-27 was stopped after its power check, with these failures::
+
+    ERROR placement: legal: check_placement gave no verdict
+          (vector::_M_range_check: __n (which is 976) >= this->size() (which is 321))
+    FAIL  structure: 16 [[allow]] names that match no finding: constant_output freq_data[22] ...
+    FAIL  equiv: macros: 48 of 2376 macro inputs differ from the synthesised netlist:
+          u_tile7/scan_in[0] ...
+    FAIL  electrical: slew/func/SS: 17 pins over; worst
+          u_record_xbar.rec_valid[2]$_SDFF_PP0_/SE 0.3965 ns (at most 0.32)
+    FAIL  slack: hold/func/FF: -0.000132 ns, rec_data[628] to
+          g_cluster[4].u_link_in.g_entry[3].record[52]$_DFF_P_/D
+    FAIL  slack: removal/shift/SS: -0.03586 ns, presetn to u_apb_reset_sync/meta$_DFF_PN0_/RESETN
+    FAIL  rtl: macros: 48 of 2376 macro inputs differ from the RTL
+
+OpenROAD's placement check builds its grid from the rows and stopped on the row heights across
+the tile rows, where the floorplan makes no row; the final database now gets empty rows there
+(``flow/scripts/top_final_pre.tcl``), and the check then passes. The tiles' scan inputs are
+tied low in the RTL and wired to the top's scan ports in layout, which sign-off's ``[[inserted]]``
+cannot name, since it takes ports only.
+
+top-28: the APB reset's removal and the scan enable
+---------------------------------------------------
+
+Six buffers now stand ahead of the APB reset synchronizer's two reset pins
+(``flow/scripts/top_route_post.tcl``), and the routed repair keeps 10 ps of hold. The routed
+repair ended at +9.6 ps of setup and +10.0 ps of hold. A ``repair_design`` with the scan
+enable's case analysis lifted, on estimated wires, buffered two nets and left the 17 scan
+enable pins over their limit.

@@ -9,52 +9,63 @@ clusters' SRAM banks through a request and a response crossbar, and feeds its fi
 with block records and attribute beats. The design has two levels: `rfe_tile`, hardened once
 and placed eight times, and `rfe_top`.
 
-![Placed top](runs/img/rfe_top_place.png)
+![Routed top](runs/img/rfe_top_6_final.png)
 
-**The design is not signed off.** The flow ends after placement at both levels; the clock
-tree, routing, GDS and the whole sign-off run are not built yet. The figures below come
-from the runs recorded in [runs/](runs/README.rst), made from the sources of commit e913e1b (runs tile-5 and top-18).
+Both levels are routed to GDS. **`rfe_tile` is signed off** (SIGNOFF PASS, run tile-8).
+**`rfe_top` is not signed off**: its whole sign-off run (top-28) fails on the static drop in the strip, on 17 scan enable pins over their slew limit, and on the tiles' scan inputs, which the RTL ties low and the layout wires to the top's scan ports; the pending list gives each with its cause. The RTL is frozen at commit d6f64d0. The
+figures below come from the runs recorded in [runs/](runs/README.rst), made from the sources
+of commit 120208a (tile-8 and top-28), whose flow built both layouts that were signed off.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 909 ps | no negative slack | tile -0.5 ps, top -47.7 ps, after placement with scan flops and ideal clocks | tile-5, top-18 |
-| Hold at SS and FF | no negative slack | not yet measured (no clock tree) | |
-| Uncertainty | setup 27 ps, hold 8 ps | in the constraints of both modes | |
-| Port budgets | records 455 ps, requests 410 ps, responses 410 ps, fine-rasterizer links 365 ps, APB 5 ns | constrained; sign-off timing not yet run | |
-| Tile utilization | 58% | 57.7% | tile-5 |
-| Top channels | at most 12 um | 9.45 to 10.26 um | top-18 |
-| Outline | 3:2 | 408.24 x 272.16 um | top-18 |
-| SLVT share | at most 32% of cells at each level | tile 19.7%, top 3.0% of its cells | tile-5, top-18 |
-| Static IR drop | 3% per rail at 1.25 x peak power (0.6% tile, 1.8% top) | not yet measured | |
-| Idle power | at most 15% of the sustained workload's | not yet measured | |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 909 ps | no negative slack | tile +18.0 ps (sign-off); top: sign-off's slack check passes in both modes at every corner; flat +7.6 ps | tile-8, top-28 |
+| Hold at SS and FF | no negative slack | tile +8.8 ps at FF, +13.4 ps at SS (sign-off); top passes; flat +12.1 ps at SS, +6.6 ps at FF | tile-8, top-28 |
+| Uncertainty | setup 27 ps, hold 8 ps | in the constraints of both modes; sign-off's sdc check passes on the tile | tile-8 |
+| Port budgets | records 455 ps, requests 410 ps, responses 410 ps, fine-rasterizer links 365 ps, APB 5 ns | constrained from the mean clock arrival, timed by sign-off at both levels | tile-8, top-28 |
+| Tile utilization | 58% | 57.7% placed, 61.1% routed (after the tree and 1,808 hold buffers) | tile-8 |
+| Top channels | at most 12 um | 10.75 to 11.23 um | top-28 |
+| Outline | 3:2 | 414.72 x 276.48 um | top-28 |
+| SLVT share | at most 32% of cells at each level | tile 12.0%, top 14.4% of its cells, routed | tile-8, top-28 |
+| Static IR drop | 3% per rail at 1.25 x peak power (0.6% tile, 1.8% top) | tile 0.145% (sign-off); top 6.82% on VDD and 5.63% on VSS in the strip, fails | tile-8, top-28 |
+| Idle power | at most 15% of the sustained workload's | not yet measured on the routed netlists (the gate-level sustained run had not ended) | |
+| Peak-load power | for the drop analysis | tile 6.96 mW (sign-off) | tile-8 |
 | Sustained throughput | at least 4 attribute beats per cycle | 5.19 on the RTL | `+test=sustained` |
 | Fetch round trip | at most 7 cycles without bank time | 5 by construction; the bench bounds beat latency | `+test=wake` |
-| Mutants caught | 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30, 19 of 20 | `make test` |
-| Peak load | every tile fetches each cycle | every tile requests in every cycle of the steady window | `+test=peak` |
-| Cells | tile 26,000, top 17,000 planned | tile 23,966 synthesized (26,484 placed with taps), top 43,150 synthesized (62,338 placed cells) | tile-5, top-18 |
-| Strip wires | below 60% of the strip's tracks | 65.8% after placement | top-18 |
-| Global route | no overflow | 21,592 tracks over, stock clock tree | top-5 |
+| Mutants caught | 26 of 30 over all modules, 14 of 20 in control logic | top 28 of 30 and 19 of 20; tile 93.3% and 95.0% | `make test`, tile-8 |
+| Coverage | 90% of lines and branches | 100% at both levels | `make test`, tile-8 |
+| Scan | chains of about 1,000 flops at most, one clock each | tile 6 chains of 969 or 970; top 13 on `clk` of 940 or 941 and 1 on `pclk` of 245; all 62 shift in the routed netlists | tile-8, top-28 |
+| Cells | tile 26,000, top 17,000 planned | tile 23,966 synthesized (27,964 placed); top 43,138 synthesized (74,875 placed) | tile-8, top-28 |
+| Strip wires | below 60% of the strip's tracks | 64.5% at the centre cut of the routed top | top-28 |
+| Routing | no overflow, no violation | top 118 tracks over in global routing, no router violation at either level | tile-8, top-26 |
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: sign-off's lock, design, bench and mutant checks of the top on the RTL |
-| `make tile-ci` | synthesizes and places the tile, holds it to its constraints, placement and supplies, and proves it equal to the RTL |
-| `make tile-abstract` | the tile's LEF and a Liberty view for each corner |
-| `make top-place` | synthesizes and places the top with the tile's views |
+| `make test` | the test command: sign-off's lock, design, bench, mutant and coverage checks of the top on the RTL |
+| `make tile-final` | the tile from synthesis to GDS: floorplan, scan, power grid, placement, clock tree, routing |
+| `make tile-abstract` | the tile's LEF and a Liberty view for each corner, each written in a session of its own |
+| `make top-final` | the top from synthesis to GDS with the tile's views, the tile's GDS merged in |
+| `make signoff` | both levels to GDS, then the whole sign-off run of the tile and of the top |
+| `make handoff` | GDS, netlist, SPEF, SDC, LEF and Liberty of both levels in `build/handoff` |
+| `make tile-ci` | the tile through placement, held to its constraints, placement and supplies, and proved equal to the RTL |
 | `make early` | sign-off's early checks of both levels |
-| `make test-floorplan-check check-floorplan-tile check-floorplan-top` | the floorplan and scan targets, and the check failing on a bad input |
+| `make check-floorplan-tile-final check-floorplan-top-final` | utilization, channels, strip crossings, pins, SLVT share and scan chains of the routed layouts |
+| `make scan-sim-top xsim-top GATE_TILE_STAGE=6_final GATE_TOP_STAGE=6_final` | every scan chain shifted, and no control output unknown after reset, in the routed netlists |
+| `make flat-timing` | both levels timed flat from sign-off's netlists and parasitics |
+| `make power-check ir-check` | idle against sustained power, and the drop at every tile placement, from gate-level runs |
+| `make tile-clock-report` | the tile's insertion, skew and the gating check of its root gate |
+| `make test-floorplan-check test-gate-sim-checks test-flat-timing test-power-checks` | each of the project's own checks failing on its bad inputs in `tests/cases/` |
 | `make model` | the Murphi models of the record distribution (outside CI; needs the Debian package rumur) |
-| `make signoff` | fails for now: the routed flow is not built |
 
-CI runs `.ci/run`, which calls `make test`, the tile's flow and checks, the floorplan
-checks and the early sign-off checks of both levels from an empty build folder.
+CI runs `.ci/run`, which calls `make test`, the tile's flow and checks, the floorplan checks,
+the failing cases of the gate-level and flat timing checks, and the early sign-off checks of
+both levels from an empty build folder.
 
 The project needs the `signoff` command, which is the project's sign-off; OpenROAD-flow-scripts
-at `$FLOW_HOME`; Verilator; and the team's synthesis, place-and-route, simulation and
+at `$FLOW_HOME`; Verilator; KLayout; and the team's synthesis, place-and-route, simulation and
 equivalence tools, which [tools/README.rst](tools/README.rst) names with their versions and
 the steps they run. Make `build/` a link to a folder outside the checkout if you want the
 results to live elsewhere.
@@ -64,22 +75,31 @@ results to live elsewhere.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file: `lib/` (package and wrappers), `tile/`, `top/` |
-| `tb/` | the testbench, its reference model and stimulus, and a model of the clock gate cell |
+| `tb/` | the testbench, its reference model and stimulus, a model of the clock gate cell, and the benches of the gate-level checks (`gate/`, `power/`) |
 | `model/` | Murphi models of the record distribution protocol |
 | `constraints/` | SDC for each level and mode (`func`, `shift`) |
 | `flow/` | layout settings and scripts of each level |
 | `tools/` | everything that names the team's tools |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
-| `scripts/` | the floorplan and scan check |
+| `scripts/` | the project's own checks: floorplan and scan, gate-level scan shift and reset, flat timing, power and drop, and the congestion map |
 | `doc/` | specification, interface, review table, integration notes |
-| `runs/` | the run table, run records and layout pictures |
+| `runs/` | the run table, run records, sign-off figures and layout pictures |
 | `tests/cases/` | inputs that the project's own checks are tested on |
 
 ## Open
 
-- Top setup slack after placement is -47.7 ps (top-18), 2.7 ps outside the aim of -45 ps;
-  the paths that cross a tile move by tens of picoseconds from one placement to the next ([runs/top_placement.rst](runs/top_placement.rst)).
-- The strip's wire count after placement and the global route's overflow at the top.
-- The top's cell count is 43,150 against the planned 17,000.
-- Scan chains at the top (its flops are scan flops, but not stitched), the clock trees, routing, GDS, hand-off views, power, IR drop and
-  every sign-off check after placement.
+- `rfe_top` sign-off (run top-28): the static drop in the strip is 6.82% on VDD and 5.63% on
+  VSS against the top's share of 1.8%, since the strip's rails reach the M7 straps at one
+  strap in four after the stacks were thinned for routing; 17 scan enable pins are over their
+  slew limit (top-29 repairs them, and was timed but not signed off whole); and 48 tile scan
+  inputs differ from the RTL, which ties them low, in the equivalence and RTL checks. The
+  fix of the last is to carry the scan connection in the RTL, an RTL change after freeze that
+  this report asks for. See [signoff/pending](signoff/pending).
+- The strip's crossings are 64.5% of its tracks at the centre cut, against 60%.
+- The routed tile fills 61.1% of its core against the 58% target.
+- Idle against sustained power on the routed netlists, and the drop at each tile placement
+  from the project's own check, have not been measured: the gate-level sustained run of the
+  whole array did not end in this session.
+- The top's own LEF and Liberty views are not written.
+- Sign-off's figures of the top name the runs in [runs/top_route.rst](runs/top_route.rst);
+  the tile's whole run passes.
