@@ -598,26 +598,22 @@ Sum at each placement                      2.4%                 16.8 mV
 Sum at 1.25 times peak-load power          3.0%                 21.0 mV
 =========================================  ===================  ==========
 
-The trees are built of low-threshold buffers at both levels, and the top's of its own gates
-and buffers down to the tiles' clock pins. The tile's root gate is moved under its clock pin
-before the tree is built. The routed figures are these.
+Sign-off computes each level's drop at its own peak-load power, the tile's fed at its M6
+pins and the top's at its bumps.
 
-=======================================================  ======================  =========
-Figure                                                   Value                   Run
-=======================================================  ======================  =========
-Tile root gate to clock pin                              1.55 um                 tile-8
-Tile insertion below the pin, slow corner, routed        249.5 to 265.4 ps       tile-8
-Tile skew (sign-off)                                     18.1 ps                 tile-8
-Tile mean arrival (sign-off, SS / TT / FF)               232 / 168 / 132 ps      tile-8
-Gating check of the tile's root gate, setup / hold       +126.0 / +176.4 ps      tile-8
-Top ``clk`` tree, built (tiles' pins to top registers)   233.3 to 495.9 ps       top-26
-Top ``pclk`` tree, built                                 148.2 to 167.8 ps       top-26
-=======================================================  ======================  =========
+==========================================  ==================  =========
+Figure                                      Value               Run
+==========================================  ==================  =========
+Tile, from its M6 pins, at 6.96 mW          0.145% (1.0 mV)     tile-8
+Top, VDD, worst point in the strip          6.82% (47.7 mV)     top-28
+Top, VSS, worst point in the strip          5.63% (39.4 mV)     top-28
+Top, VDD, rows outside the strip            0.75% at most       top-28
+==========================================  ==================  =========
 
-The tile's insertion came out 5 to 20 ps over the 245 ps share, and the gating check of its
-root gate still holds 126 ps. The top's registers sit at about 480 ps, balanced to the tiles'
-pins plus their internal arrival. The tiles' views give the internal arrival at the slow
-corner as 237 to 281 ps.
+The tile holds its share with room. The top misses its share in the strip, where the rails
+reach the M7 straps only at one strap in four of each net since the stacks were thinned
+for routing (top-26), and its worst points are the clock buffers there. This is open, and
+the drop at each tile placement from the project's own check has not been measured.
 
 Peak load
 ---------
