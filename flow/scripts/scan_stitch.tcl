@@ -301,3 +301,6 @@ if { [info exists ::env(SCAN_TILE_CHAINS)] } {
   puts "Brought $tile_chains chains of each of $tiles tiles to the top's scan ports."
 }
 close $report
+
+# Connect the supplies of the port buffers
+global_connect
