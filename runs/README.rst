@@ -420,7 +420,7 @@ uncertainties; before the clock tree, clocks are ideal and hold is only indicati
      - `top_route.rst <top_route.rst>`_
    * - top-29
      - rfe_top
-     - routed with the scan enable's tree repaired; not signed off whole
+     - routed with the scan enable's tree repaired; sign-off's electrical and slack checks pass
      - +6.4 (router's reading)
      - 0
      - +10.0 (router's reading)

@@ -183,3 +183,103 @@ Six buffers now stand ahead of the APB reset synchronizer's two reset pins
 repair ended at +9.6 ps of setup and +10.0 ps of hold. A ``repair_design`` with the scan
 enable's case analysis lifted, on estimated wires, buffered two nets and left the 17 scan
 enable pins over their limit.
+
+The whole sign-off run of top-28 (``signoff run signoff/rfe_top.toml --record``) gave these
+verdicts up to its DRC check, 70 minutes in. Its audits of the exceptions, constraints and
+clocks in both modes were still running when this record was written, so its verdict line,
+figures and record row are not here::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 84 s
+    PASS  size         2 of 2 items passed, 84 s
+    PASS  design       14 of 14 items passed, 99 s
+    PASS  structure    7 of 7 items passed, 103 s
+    PASS  bench        14 of 14 items passed, 120 s
+    PASS  coverage     3 of 3 items passed, 166 s
+    PASS  grid         7 of 7 items passed, 245 s
+    PASS  macros       7 of 7 items passed, 256 s
+    OPEN  crossings    8 of 9 items passed, 287 s
+    FAIL  equiv        5 of 6 items passed, 691 s
+    PASS  parasitics   3 of 3 items passed, 772 s
+    FAIL  electrical   11 of 13 items passed, 780 s
+    PASS  slack        45 of 45 items passed, 791 s
+    PASS  corners      11 of 11 items passed, 795 s
+    PASS  gatesim      20 of 20 items passed, 984 s
+    PASS  mutants      2 of 2 items passed, 1227 s
+    FAIL  rtl          4 of 6 items passed, 1459 s
+    PASS  routing      6 of 6 items passed, 1460 s
+    PASS  power        4 of 4 items passed, 1655 s
+    PASS  lvs          7 of 7 items passed, 1828 s
+    FAIL  ir           0 of 2 items passed, 2187 s
+    PASS  drc          3 of 3 items passed, 4197 s
+
+The failures and their causes::
+
+    OPEN  crossings: reset/rst_n: rst_n reaches u_tile0.rst_n, which is no flip-flop, ...
+    FAIL  equiv: macros: 48 of 2376 macro inputs differ from the synthesised netlist:
+          u_tile7/scan_in[0] ...
+    FAIL  electrical: slew/func/SS: 17 pins over; worst
+          u_record_xbar.rec_valid[2]$_SDFF_PP0_/SE 0.3998 ns (at most 0.32)
+    FAIL  rtl: registers: 146 of 12473 registers' next states are undecided, with
+          differences elsewhere; macros: 48 of 2376 macro inputs differ from the RTL
+    FAIL  ir: drop/VDD: 6.821 % (at most 1.8), 47.7 mV at clkbuf_4_1__f_clk (148.716, 212.49)
+          drop/VSS: 5.6316 % (at most 1.8), 39.4 mV at clkbuf_leaf_0_clk (267.678, 212.22)
+
+- The tiles release ``rst_n`` through their own synchronizers, which the top's check cannot
+  see inside the tiles' views.
+- The tiles' scan inputs are tied low in the RTL and wired to the top's scan ports in layout.
+  ``[[inserted]]`` takes ports only (a run naming ``u_tile*/scan_in*`` stopped with "matches
+  no port of the final netlist"), so the RTL must carry the connection.
+- The drop sits in the strip: its worst points are the strip's clock buffers, and the rows
+  of the middle channel and the south margin drop 0.75% at most. The strip's rails reach the
+  M7 straps at one strap in four of each net since top-26.
+- The scan enable's tree is held constant by the functional constraints, so no repair saw
+  its slew.
+
+Slack passed at every corner of both modes, and so did DRC, LVS, routing, gate-level
+simulation from random and all-ones starts, power and mutants.
+
+.. image:: img/rfe_top_6_final.png
+   :width: 480
+
+top-29: the scan enable's tree on extracted wires
+-------------------------------------------------
+
+The routed repair now runs one round with the scan enable's case analysis lifted and without
+hold repair (``tools/eco_route.tcl``), which brought its pins at or over their limits from 46
+to none, then its usual rounds, which ended at +6.4 ps of setup and +10.0 ps of hold. Top-29
+was checked by sign-off's electrical and slack checks alone (``signoff run
+signoff/rfe_top.toml --only electrical,slack``, 24 minutes), not by a whole run. Both pass:
+the slew limits hold at every pin, and the only items left in the electrical check were the
+two pending rows of top-28's scan enable, which sign-off asked to remove::
+
+    FAIL  electrical   13 of 15 items passed, 1450 s
+          fail pending/slew/func/SS: nothing fails under the pending row
+          rfe_top:electrical:slew/func/SS: remove the row
+    PASS  slack        45 of 45 items passed, 1453 s
+
+The rows are gone from the pending list.
+
+Flat timing of top-28
+---------------------
+
+``make flat-timing TILE_SIGNOFF_OUT=build/signoff_tile_par TOP_SIGNOFF_OUT=build/signoff_top_par``
+read the final netlists of tile-8 and top-28 and sign-off's parasitics of each level (from
+``signoff run ... --only parasitics``), linked every tile copy as its gates, and annotated all
+317,250 drivers of the 298,587 cells. It took 83 s for both corners.
+
+==========================  ===================  ===================
+Figure                      Slow corner          Fast corner
+==========================  ===================  ===================
+Setup WNS / failing         +7.6 ps / 0          not timed
+Hold WNS / failing          +12.1 ps / 0         +6.6 ps / 0
+==========================  ===================  ===================
+
+The worst setup paths run from the record inputs into the link buffers (top only); the worst
+path that enters a tile has 37.1 ps and the worst inside a tile 17.8 ps. At the slow corner
+the top's 12,224 ``clk`` registers see 426.2 to 517.2 ps (mean 447.6 ps) and each tile's
+5,818 registers a spread of 18 ps about means from 438.2 to 460.0 ps, so the tiles' mean
+lies 5.8 ps after the top's.

@@ -12,9 +12,16 @@ and placed eight times, and `rfe_top`.
 ![Routed top](runs/img/rfe_top_6_final.png)
 
 Both levels are routed to GDS. **`rfe_tile` is signed off** (SIGNOFF PASS, run tile-8).
-**`rfe_top` is not signed off**: its whole sign-off run (top-28) fails on the static drop in the strip, on 17 scan enable pins over their slew limit, and on the tiles' scan inputs, which the RTL ties low and the layout wires to the top's scan ports; the pending list gives each with its cause. The RTL is frozen at commit d6f64d0. The
+**`rfe_top` is not signed off.** Its whole sign-off run (top-28) fails on the static drop in
+the strip, on 17 scan enable pins over their slew limit, and on the tiles' scan inputs, which
+the RTL ties low and the layout wires to the top's scan ports, and leaves the reset crossing
+into the tiles open; its audits of exceptions, constraints and clocks had not ended when this
+was written. Slack, DRC, LVS, routing, gate-level simulation, power and mutants pass.
+[signoff/pending](signoff/pending) gives each failure with its cause. The committed flow
+builds top-29, which repairs the scan enable's tree; sign-off's electrical and slack checks
+pass on it, and it had no whole run. The RTL is frozen at commit d6f64d0. The
 figures below come from the runs recorded in [runs/](runs/README.rst), made from the sources
-of commit 120208a (tile-8 and top-28), whose flow built both layouts that were signed off.
+of commit 120208a, whose flow built tile-8 and top-28.
 
 ## Targets
 
@@ -90,11 +97,12 @@ results to live elsewhere.
 
 - `rfe_top` sign-off (run top-28): the static drop in the strip is 6.82% on VDD and 5.63% on
   VSS against the top's share of 1.8%, since the strip's rails reach the M7 straps at one
-  strap in four after the stacks were thinned for routing; 17 scan enable pins are over their
-  slew limit (top-29 repairs them, and was timed but not signed off whole); and 48 tile scan
-  inputs differ from the RTL, which ties them low, in the equivalence and RTL checks. The
-  fix of the last is to carry the scan connection in the RTL, an RTL change after freeze that
-  this report asks for. See [signoff/pending](signoff/pending).
+  strap in four after the stacks were thinned for routing; 48 tile scan inputs differ from
+  the RTL, which ties them low, in the equivalence and RTL checks, whose fix is to carry the
+  scan connection in the RTL, an RTL change after freeze that this report asks for; and the
+  top's reset crossing check cannot see the tiles' own synchronizers. The 17 scan enable pins
+  over their slew limit in top-28 are repaired in top-29, whose electrical and slack checks
+  pass; top-29 has had no whole run. See [signoff/pending](signoff/pending).
 - The strip's crossings are 64.5% of its tracks at the centre cut, against 60%.
 - The routed tile fills 61.1% of its core against the 58% target.
 - Idle against sustained power on the routed netlists, and the drop at each tile placement
