@@ -184,10 +184,8 @@ repair ended at +9.6 ps of setup and +10.0 ps of hold. A ``repair_design`` with 
 enable's case analysis lifted, on estimated wires, buffered two nets and left the 17 scan
 enable pins over their limit.
 
-The whole sign-off run of top-28 (``signoff run signoff/rfe_top.toml --record``) gave these
-verdicts up to its DRC check, 70 minutes in. Its audits of the exceptions, constraints and
-clocks in both modes were still running when this record was written, so its verdict line,
-figures and record row are not here::
+The whole sign-off run of top-28 (``signoff run signoff/rfe_top.toml --record``, 97 minutes)
+ended in SIGNOFF FAIL::
 
     PASS  lock         2 of 2 items passed, 0 s
     N/A   rebuilt      no [[rebuilt]] view is listed
@@ -215,6 +213,16 @@ figures and record row are not here::
     PASS  lvs          7 of 7 items passed, 1828 s
     FAIL  ir           0 of 2 items passed, 2187 s
     PASS  drc          3 of 3 items passed, 4197 s
+    PASS  exceptions   3 of 3 items passed, 5809 s
+    FAIL  clocks       15 of 16 items passed, 5809 s
+    PASS  constrained  19 of 19 items passed, 5810 s
+    PASS  sdc          23 of 23 items passed, 5814 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL rfe_top (not signed off): 23 passed; failed: equiv, rtl, ir, clocks,
+    electrical; open: crossings
 
 The failures and their causes::
 
@@ -227,6 +235,9 @@ The failures and their causes::
           differences elsewhere; macros: 48 of 2376 macro inputs differ from the RTL
     FAIL  ir: drop/VDD: 6.821 % (at most 1.8), 47.7 mV at clkbuf_4_1__f_clk (148.716, 212.49)
           drop/VSS: 5.6316 % (at most 1.8), 39.4 mV at clkbuf_leaf_0_clk (267.678, 212.22)
+    FAIL  clocks: port_skew/func/SS/clk: 0.069576 ns (at most 0.04545),
+          g_cluster[4].u_link_in.g_entry[3].record[48]$_DFF_P_/CLK at 0.5171, mean 0.4475;
+          137 of 6417 port registers over
 
 - The tiles release ``rst_n`` through their own synchronizers, which the top's check cannot
   see inside the tiles' views.
@@ -238,9 +249,23 @@ The failures and their causes::
   M7 straps at one strap in four of each net since top-26.
 - The scan enable's tree is held constant by the functional constraints, so no repair saw
   its slew.
+- The top's tree spreads its registers from 426 to 517 ps (flat timing), and nothing bounds
+  the skew of the registers on port paths, of which 137 lie more than 5% of the period from
+  the mean arrival.
+
+==========================  =========================================
+Figure (top-28, sign-off)   Value
+==========================  =========================================
+Setup slack                 +15.9 ps
+Hold slack                  +4.0 ps
+Power at peak load          73.35 mW, the eight tiles at 6.96 mW each
+Static drop                 6.82% on VDD, 5.63% on VSS (limit 1.8%)
+Synthesized cells           43,130
+==========================  =========================================
 
 Slack passed at every corner of both modes, and so did DRC, LVS, routing, gate-level
-simulation from random and all-ones starts, power and mutants.
+simulation from random and all-ones starts, power, mutants, the exceptions, the constraints
+and the SDC.
 
 .. image:: img/rfe_top_6_final.png
    :width: 480

@@ -12,11 +12,12 @@ and placed eight times, and `rfe_top`.
 ![Routed top](runs/img/rfe_top_6_final.png)
 
 Both levels are routed to GDS. **`rfe_tile` is signed off** (SIGNOFF PASS, run tile-8).
-**`rfe_top` is not signed off.** Its whole sign-off run (top-28) fails on the static drop in
-the strip, on 17 scan enable pins over their slew limit, and on the tiles' scan inputs, which
-the RTL ties low and the layout wires to the top's scan ports, and leaves the reset crossing
-into the tiles open; its audits of exceptions, constraints and clocks had not ended when this
-was written. Slack, DRC, LVS, routing, gate-level simulation, power and mutants pass.
+**`rfe_top` is not signed off.** Its whole sign-off run (top-28) ends in SIGNOFF FAIL, with 23
+checks passed: it fails on the static drop in the strip, on the skew of 137 port registers
+from the mean clock arrival, on 17 scan enable pins over their slew limit, and on the tiles'
+scan inputs, which the RTL ties low and the layout wires to the top's scan ports, and leaves
+the reset crossing into the tiles open. Slack, DRC, LVS, routing, gate-level simulation,
+power, mutants, exceptions and constraints pass.
 [signoff/pending](signoff/pending) gives each failure with its cause. The committed flow
 builds top-29, which repairs the scan enable's tree; sign-off's electrical and slack checks
 pass on it, and it had no whole run. The RTL is frozen at commit d6f64d0. The
@@ -27,8 +28,8 @@ of commit 120208a, whose flow built tile-8 and top-28.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 909 ps | no negative slack | tile +18.0 ps (sign-off); top: sign-off's slack check passes in both modes at every corner; flat +7.6 ps | tile-8, top-28 |
-| Hold at SS and FF | no negative slack | tile +8.8 ps at FF, +13.4 ps at SS (sign-off); top passes; flat +12.1 ps at SS, +6.6 ps at FF | tile-8, top-28 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 909 ps | no negative slack | tile +18.0 ps, top +15.9 ps (sign-off); flat +7.6 ps | tile-8, top-28 |
+| Hold at SS and FF | no negative slack | tile +8.8 ps, top +4.0 ps (sign-off); flat +12.1 ps at SS, +6.6 ps at FF | tile-8, top-28 |
 | Uncertainty | setup 27 ps, hold 8 ps | in the constraints of both modes; sign-off's sdc check passes on the tile | tile-8 |
 | Port budgets | records 455 ps, requests 410 ps, responses 410 ps, fine-rasterizer links 365 ps, APB 5 ns | constrained from the mean clock arrival, timed by sign-off at both levels | tile-8, top-28 |
 | Tile utilization | 58% | 57.7% placed, 61.1% routed (after the tree and 1,808 hold buffers) | tile-8 |
@@ -37,7 +38,8 @@ of commit 120208a, whose flow built tile-8 and top-28.
 | SLVT share | at most 32% of cells at each level | tile 12.0%, top 14.4% of its cells, routed | tile-8, top-28 |
 | Static IR drop | 3% per rail at 1.25 x peak power (0.6% tile, 1.8% top) | tile 0.145% (sign-off); top 6.82% on VDD and 5.63% on VSS in the strip, fails | tile-8, top-28 |
 | Idle power | at most 15% of the sustained workload's | not yet measured on the routed netlists (the gate-level sustained run had not ended) | |
-| Peak-load power | for the drop analysis | tile 6.96 mW (sign-off) | tile-8 |
+| Peak-load power | for the drop analysis | tile 6.96 mW, top 73.35 mW with its tiles (sign-off) | tile-8, top-28 |
+| Port register skew | within 5% of the period of the mean arrival | tile passes; top 69.6 ps for 137 of 6,417 port registers, fails | tile-8, top-28 |
 | Sustained throughput | at least 4 attribute beats per cycle | 5.19 on the RTL | `+test=sustained` |
 | Fetch round trip | at most 7 cycles without bank time | 5 by construction; the bench bounds beat latency | `+test=wake` |
 | Mutants caught | 26 of 30 over all modules, 14 of 20 in control logic | top 28 of 30 and 19 of 20; tile 93.3% and 95.0% | `make test`, tile-8 |
@@ -100,7 +102,9 @@ results to live elsewhere.
   strap in four after the stacks were thinned for routing; 48 tile scan inputs differ from
   the RTL, which ties them low, in the equivalence and RTL checks, whose fix is to carry the
   scan connection in the RTL, an RTL change after freeze that this report asks for; and the
-  top's reset crossing check cannot see the tiles' own synchronizers. The 17 scan enable pins
+  top's reset crossing check cannot see the tiles' own synchronizers; and 137 port registers
+  lie up to 70 ps from the mean clock arrival, since nothing bounds the tree's skew at the
+  ports. The 17 scan enable pins
   over their slew limit in top-28 are repaired in top-29, whose electrical and slack checks
   pass; top-29 has had no whole run. See [signoff/pending](signoff/pending).
 - The strip's crossings are 64.5% of its tracks at the centre cut, against 60%.
