@@ -300,3 +300,12 @@ run does not yet exist.
      - In ``shift`` the resets are timed as the tester's inputs on their own clocks, and six
        buffers ahead of the APB reset synchronizer's reset pins meet its removal check.
      - sign-off's slack check of top-28 (45 of 45 items pass)
+   * - C14
+     - The RTL tied the tiles' scan inputs low and left their outputs unread, and the top's
+       layout wired them to the top's scan ports, so the routed netlist differed from the RTL
+       at 48 tile inputs, which sign-off's equivalence and RTL checks fail (top-28).
+     - serious
+     - ``rfe_top`` wires each tile's six chains to bits ``[6t+5:6t]`` of its scan ports. The
+       stitch keeps the connection, adds a buffer at each port, and never removes a block
+       as a dead driver.
+     - sign-off's ``equiv`` and ``rtl`` checks of the next top run

@@ -46,7 +46,7 @@ Port                    Dir    Width   Edge    Meaning
 ``scan_en``             in     1       west    scan shift enable, 0 in functional mode
 ``test_mode``           in     1       west    test mode, 0 in functional mode
 ``scan_in``             in     62      west    scan chain inputs, unused in functional mode
-``scan_out``            out    62      west    scan chain outputs, 0 in the RTL
+``scan_out``            out    62      west    scan chain outputs; bits 48 to 61 are 0 in the RTL
 ``pclk``                in     1       west    APB clock, 10 ns, asynchronous to ``clk``
 ``presetn``             in     1       west    APB reset, active low, asynchronous assertion
 ``paddr``               in     12      west    APB byte address
@@ -75,7 +75,9 @@ Port                    Dir    Width   Edge    Meaning
 
 Scan chains are stitched during layout. Bits ``[6t+5:6t]`` of ``scan_in`` and ``scan_out`` are
 tile t's six chains, bits ``[60:48]`` are the top's chains on ``clk`` and bit 61 is the top's
-chain on ``pclk``. In the RTL ``scan_out`` is 0 and ``scan_in`` is not read.
+chain on ``pclk``. The top's RTL wires bits ``[6t+5:6t]`` to tile t's own scan pins, whose
+chains the tile's layout stitches; bits ``[61:48]`` of ``scan_out`` are 0 and those of
+``scan_in`` are not read until the top's layout stitches its own chains.
 
 Ports of rfe_tile
 =================

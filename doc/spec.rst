@@ -944,6 +944,14 @@ scan chains of its own after the first stitch put 1,359 flops on each of nine. B
 were routed and signed off from it. A later RTL change must name the sign-off report, the
 review row or the failing test that asks for it.
 
+Changes after the freeze:
+
+- ``rfe_top`` wires bits ``[6t+5:6t]`` of ``scan_in`` and ``scan_out`` to tile t's scan pins,
+  where the tiles' scan inputs were tied low and their outputs unread. Asked for by the
+  sign-off report of run top-28: its ``equiv`` and ``rtl`` checks found 48 tile inputs that
+  differ between the RTL and the routed netlist (``u_tile7/scan_in[0]`` and the rest), since
+  layout had made the connection that the RTL lacked; review row C14.
+
 Mutants
 -------
 

@@ -61,7 +61,8 @@ proc remove_dead_driver { net } {
     }
     set driver [$iterm getInst]
   }
-  if { $driver == "" || [[$driver getMaster] isSequential] } {
+  # Registers and blocks stay, whatever reads them
+  if { $driver == "" || [[$driver getMaster] isSequential] || [[$driver getMaster] isBlock] } {
     return
   }
   set inputs {}
@@ -244,7 +245,9 @@ if { $index - $first_chain != $chain_count } {
 
 # Bring the tiles' chains to the top's ports
 # Bits 6t to 6t+5 of scan_in and scan_out belong to tile t, which the layout
-# of the tile has stitched already.
+# of the tile has stitched already. The RTL connects them; each port gets a
+# buffer of its own here, and a netlist whose tile pins hang elsewhere is
+# connected the same way.
 if { [info exists ::env(SCAN_TILE_CHAINS)] } {
   set tile_chains $::env(SCAN_TILE_CHAINS)
   set tile_insts {}

@@ -10,7 +10,7 @@ module rfe_top
   input  logic scan_en,
   input  logic test_mode,
   /* verilator lint_off UNUSEDSIGNAL */
-  // Scan chains are stitched in layout
+  // The top's own chains, on the upper bits, are stitched in layout
   input  logic [SCAN_CHAINS-1:0] scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [SCAN_CHAINS-1:0] scan_out,
@@ -88,12 +88,12 @@ module rfe_top
   logic [TILES-1:0][BEAT_W-1:0] tile_frsp_data;
   logic [TILES-1:0][63:0] tile_cfg_mask;
   logic [TILES-1:0][3:0] tile_cfg_beats;
-  /* verilator lint_off UNUSEDSIGNAL */
-  // Tile chains reach the top ports only after stitching
+  // Each tile's chains, stitched in the tile's own layout, come out on scan
+  // bits 6t to 6t+5. The top's own chains, on the bits above, are stitched
+  // in the top's layout, and their outputs stand tied low until then.
   logic [TILES-1:0][TILE_SCAN_CHAINS-1:0] tile_scan_out;
-  /* verilator lint_on UNUSEDSIGNAL */
 
-  assign scan_out = '0;
+  assign scan_out = {{TOP_SCAN_CHAINS{1'b0}}, tile_scan_out};
 
   // Reset synchronizers
   rfe_reset_sync u_core_reset_sync (
@@ -301,7 +301,7 @@ module rfe_top
     .rst_n(rst_n),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in('0),
+    .scan_in(scan_in[0*TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS]),
     .scan_out(tile_scan_out[0]),
     .rec_valid(tile_rec_valid[0]),
     .rec_data(tile_rec_data[0]),
@@ -330,7 +330,7 @@ module rfe_top
     .rst_n(rst_n),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in('0),
+    .scan_in(scan_in[1*TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS]),
     .scan_out(tile_scan_out[1]),
     .rec_valid(tile_rec_valid[1]),
     .rec_data(tile_rec_data[1]),
@@ -359,7 +359,7 @@ module rfe_top
     .rst_n(rst_n),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in('0),
+    .scan_in(scan_in[2*TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS]),
     .scan_out(tile_scan_out[2]),
     .rec_valid(tile_rec_valid[2]),
     .rec_data(tile_rec_data[2]),
@@ -388,7 +388,7 @@ module rfe_top
     .rst_n(rst_n),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in('0),
+    .scan_in(scan_in[3*TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS]),
     .scan_out(tile_scan_out[3]),
     .rec_valid(tile_rec_valid[3]),
     .rec_data(tile_rec_data[3]),
@@ -417,7 +417,7 @@ module rfe_top
     .rst_n(rst_n),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in('0),
+    .scan_in(scan_in[4*TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS]),
     .scan_out(tile_scan_out[4]),
     .rec_valid(tile_rec_valid[4]),
     .rec_data(tile_rec_data[4]),
@@ -446,7 +446,7 @@ module rfe_top
     .rst_n(rst_n),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in('0),
+    .scan_in(scan_in[5*TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS]),
     .scan_out(tile_scan_out[5]),
     .rec_valid(tile_rec_valid[5]),
     .rec_data(tile_rec_data[5]),
@@ -475,7 +475,7 @@ module rfe_top
     .rst_n(rst_n),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in('0),
+    .scan_in(scan_in[6*TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS]),
     .scan_out(tile_scan_out[6]),
     .rec_valid(tile_rec_valid[6]),
     .rec_data(tile_rec_data[6]),
@@ -504,7 +504,7 @@ module rfe_top
     .rst_n(rst_n),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in('0),
+    .scan_in(scan_in[7*TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS]),
     .scan_out(tile_scan_out[7]),
     .rec_valid(tile_rec_valid[7]),
     .rec_data(tile_rec_data[7]),
