@@ -2,14 +2,16 @@ include = ["signoff/rfe_top.limits.toml", "signoff/rfe_top.bumps.toml"]
 design = "design.json"
 patience = 3
 
-# The tile's views, which -D tile_views=FOLDER points at another build
+# The tile's views and the top's build, which -D tile_views=FOLDER and
+# -D top_build=FOLDER point at other builds
 [vars]
 tile_views = "build/rfe_tile/abstract"
+top_build = "build/rfe_top"
 
 [files]
-synth = "build/rfe_top/synth/rfe_top.v"
-def = "build/rfe_top/def/6_final.def"
-gds = "build/rfe_top/orfs/results/asap7/rfe_top/base/6_final.gds"
+synth = "$top_build/synth/rfe_top.v"
+def = "$top_build/def/6_final.def"
+gds = "$top_build/orfs/results/asap7/rfe_top/base/6_final.gds"
 
 # Modes
 [[mode]]
@@ -28,6 +30,13 @@ gds = "build/rfe_tile/orfs/results/asap7/rfe_tile/base/6_final.gds"
 lib = { slow = "$tile_views/rfe_tile_slow.lib", typical = "$tile_views/rfe_tile_typical.lib", fast = "$tile_views/rfe_tile_fast.lib" }
 
 # Resets
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_tile0", "u_tile1", "u_tile2", "u_tile3", "u_tile4", "u_tile5", "u_tile6", "u_tile7"]
+modes = ["func"]
+reason = "Each tile releases rst_n through a two-flop reset synchronizer of its own, inside the tile, whose scheme the tile's own sign-off run checks (crossings passes at the tile); the top reads the tile as a macro, whose inside it does not judge."
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
@@ -72,7 +81,7 @@ reason = "The active beat count changes only as a commit is applied, before the 
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "Scan flops are swapped in and the chains stitched in layout. The ports stand in the RTL with scan_out tied low and scan_in unread."
+reason = "Scan flops are swapped in and the top's own chains (bits 48 to 61) stitched in layout; in the RTL those bits of scan_out are tied low and of scan_in unread. Bits 0 to 47 carry the tiles' chains, which the RTL wires to the tiles' scan pins, and layout adds a buffer at each port."
 
 [[allow]]
 what = "unread_input"
