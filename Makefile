@@ -28,6 +28,7 @@ help:
 	@echo "make ci              everything that CI runs"
 	@echo "make signoff         every level to GDS and the whole sign-off run"
 	@echo "make handoff         GDS, netlist, SPEF, SDC, LEF and Liberty of both levels in build/handoff"
+	@echo "make top-abstract    top: LEF and a Liberty view for each corner, for chip integration"
 
 # Bench, mutants and the sign-off configuration
 test:
@@ -52,10 +53,10 @@ signoff: tile-final tile-abstract top-final
 # Hand-off views of both levels for chip integration
 HANDOFF ?= build/handoff
 
-handoff: tile-final tile-abstract top-final
+handoff: tile-final tile-abstract top-final top-abstract
 	mkdir -p $(HANDOFF)/rfe_tile $(HANDOFF)/rfe_top
 	cp $(TILE_RESULTS)/6_final.gds $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef \
 	  $(TILE_RESULTS)/6_final.sdc $(TILE_VIEWS) $(HANDOFF)/rfe_tile/
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef \
-	  $(TOP_RESULTS)/6_final.sdc $(HANDOFF)/rfe_top/
+	  $(TOP_RESULTS)/6_final.sdc $(TOP_VIEWS) $(HANDOFF)/rfe_top/
 	ls -l $(HANDOFF)/rfe_tile $(HANDOFF)/rfe_top

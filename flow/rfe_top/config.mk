@@ -126,6 +126,17 @@ export POST_CTS_TCL = $(TOP_SCRIPTS)/cts_repair.tcl
 # Their shorter insertion delay is a smaller share of the period lost to
 # on-chip variation between the trees of the top and the tiles.
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+
+# Strengthen the clock gates before the tree
+# One ICGx1 in run top-28 drove its branch 70 ps late (flow/scripts/top_cts_pre.tcl).
+export PRE_CTS_TCL = $(TOP_SCRIPTS)/top_cts_pre.tcl
+export TOP_STRONG_GATE_SINKS = 64
+
+# Spread the tree's cells over up to 16 rows each way
+# One row held 311 of the tree's cells in run top-28, at the edge of a
+# placement guide, and its rails dropped 6.8% of the supply
+# (flow/scripts/clock_tree_spread.tcl).
+export CLOCK_TREE_SPREAD_ROWS = 16
 export SKIP_REPORT_METRICS = 1
 
 # Global routing

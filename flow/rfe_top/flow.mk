@@ -39,7 +39,7 @@ top_run = $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/$(1)) RUN_LOG_NAME_S
 TOP_SYNTH_VARS = WC_NLDM_LIB_FILES TECH_LEF SC_LEF ADDITIONAL_LEFS PLATFORM_DIR \
                  TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT
 
-.PHONY: top-synth top-floorplan top-bumps top-place-global top-place top-cts top-global-route top-route top-final top-image
+.PHONY: top-synth top-floorplan top-bumps top-place-global top-place top-cts top-global-route top-route top-final top-abstract top-image
 
 # Record the content of the synthesis inputs
 # The stamp changes only when a file's content does, so a fresh checkout or a
@@ -95,8 +95,8 @@ TOP_STAGE_SETTINGS_3 = GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN PLACE_DENSITY PO
   CELL_PAD_IN_SITES_GLOBAL_PLACEMENT CELL_PAD_IN_SITES_DETAIL_PLACEMENT \
   SCAN_OWN_CHAINS SCAN_FIRST_CHAIN SCAN_TILE_CHAINS SCAN_CHAIN_LIMIT SCAN_PORT_BUFFER HOLD_SLACK_MARGIN
 TOP_STAGE_FILES_3 = top_global_place_post.tcl scan_stitch.tcl strip_bisection.tcl ../../tools/layout_settings.tcl
-TOP_STAGE_SETTINGS_4 = SKIP_CTS_REPAIR_TIMING PRE_CTS_TCL POST_CTS_TCL CTS_ARGS CTS_BUF_LIST LAYOUT_SETTINGS_TCL HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
-TOP_STAGE_FILES_4 = cts_repair.tcl
+TOP_STAGE_SETTINGS_4 = SKIP_CTS_REPAIR_TIMING PRE_CTS_TCL POST_CTS_TCL CTS_ARGS CTS_BUF_LIST CLOCK_TREE_SPREAD_ROWS TOP_STRONG_GATE_SINKS LAYOUT_SETTINGS_TCL HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
+TOP_STAGE_FILES_4 = top_cts_pre.tcl cts_repair.tcl clock_tree_spread.tcl
 TOP_STAGE_SETTINGS_5 = ROUTING_LAYER_ADJUSTMENT PRE_GLOBAL_ROUTE_TCL LAYOUT_SETTINGS_TCL POST_GLOBAL_ROUTE_TCL \
   SKIP_INCREMENTAL_REPAIR POST_DETAIL_ROUTE_TCL ROUTED_REPAIR_TCL TOP_RESET_DELAY_STAGES
 TOP_STAGE_FILES_5 = top_grt_pre.tcl top_route_post.tcl ../../tools/layout_settings.tcl ../../tools/eco_route.tcl
@@ -156,6 +156,29 @@ top-final: top-route
 	$(call top_stamp,6)
 	$(TOP_ORFS) finish
 	ODB_FILE=6_final.odb DEF_FILE=$(TOP_DEF)/6_final.def $(call top_run,write_def.tcl,def_final)
+
+# Abstract and timing views of the routed top for chip integration
+# Each corner's view is written in a session of its own, and the abstract with
+# the slow one.
+TOP_VIEW_DIR ?= $(TOP_BUILD)/abstract
+TOP_VIEW_CORNERS = slow fast typical
+TOP_VIEWS = $(TOP_VIEW_DIR)/rfe_top.lef $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_VIEW_DIR)/rfe_top_$(corner).lib)
+TOP_VIEW_INPUTS = $(TOP_RESULTS)/6_final.odb $(TOP_SDC) $(abspath flow/scripts/top_abstract.tcl)
+
+top_view = ODB_FILE=6_final.odb VIEW_CORNER=$(1) VIEW_SDC=$(TOP_SDC) VIEW_DIR=$(TOP_VIEW_DIR) \
+  $(call top_run,top_abstract.tcl,abstract_$(1))
+
+$(TOP_VIEW_DIR)/rfe_top_slow.lib $(TOP_VIEW_DIR)/rfe_top.lef &: $(TOP_VIEW_INPUTS)
+	$(call top_view,slow)
+
+$(TOP_VIEW_DIR)/rfe_top_fast.lib: $(TOP_VIEW_INPUTS)
+	$(call top_view,fast)
+
+$(TOP_VIEW_DIR)/rfe_top_typical.lib: $(TOP_VIEW_INPUTS)
+	$(call top_view,typical)
+
+top-abstract: $(TOP_VIEWS)
+	@ls -l $(TOP_VIEWS)
 
 # Draw the top at a stage, then shrink the picture for the documents
 TOP_IMAGE_STAGE ?= 6_final

@@ -1,5 +1,10 @@
 # Timing repair after the clock tree
 
+# Spread the tree's cells where the level asks for it
+if { [info exists ::env(CLOCK_TREE_SPREAD_ROWS)] && $::env(CLOCK_TREE_SPREAD_ROWS) > 0 } {
+  source [file join [file dirname [info script]] clock_tree_spread.tcl]
+}
+
 # Read the constraints again
 # The port budgets count from the mean clock arrival, which needs the built
 # tree. The flow has dropped its own path to the constraints by this stage.
