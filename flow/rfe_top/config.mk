@@ -72,10 +72,13 @@ export TOP_TILE_HALO = 2
 # VDD and VSS bumps sit on a 50 um grid from (25, 25) um and alternate by
 # column. The landing pad is the package's 16 um square.
 export PDN_TCL = $(TOP_SCRIPTS)/top_pdn.tcl
-# The strip keeps the rail stacks of one M7 strap in four of each net, so
-# that the stacks leave its M4 and M6 tracks free (run top-23).
+# The strip keeps the rail stacks of one M7 strap in two of each net, and
+# those of each net's first and last strap, so that the stacks leave its M4
+# and M6 tracks free (run top-23). One in four routed, but its rails dropped
+# up to 2.9% of the supply between their stacks and at the die's edges (run
+# top-30), against 1.8%.
 export POST_PDN_TCL = $(TOP_SCRIPTS)/top_pdn_post.tcl
-export TOP_STRIP_VIA_STEP = 4
+export TOP_STRIP_VIA_STEP = 2
 
 # Scan flops
 # The top's flops are swapped to their scan twins after the floorplan, as the tile's are,

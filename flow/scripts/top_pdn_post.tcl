@@ -21,36 +21,58 @@ foreach inst [$block getInsts] {
 }
 set strip_low [expr { $strip_low + round($::env(TOP_TILE_HALO) * $dbu) }]
 
-# Remove the stacks under the other straps
+# A box's level, or -1 for what the thinning leaves alone
 # A stack is its vias from M2 up to M7 and the pads that it leaves on M3 to M6,
 # where this grid has no straps of its own.
+proc strip_stack_level { box } {
+  if { [$box isVia] } {
+    set via [$box getTechVia]
+    if { $via == "NULL" } {
+      set via [$box getBlockVia]
+    }
+    set level [[$via getBottomLayer] getRoutingLevel]
+    return [expr { $level < 2 || $level > 6 ? -1 : $level }]
+  }
+  set level [[$box getTechLayer] getRoutingLevel]
+  return [expr { $level < 3 || $level > 6 ? -1 : $level }]
+}
+
+# Find each net's first and last strap in the strip
+# A rail's stacks at these straps keep its ends, which run from the last
+# stack to the die's edge, from hanging 30 um or more on the thin rails
+# alone (run top-30: 2.9% of drop at the east edge).
+foreach net_name {VDD VSS} {
+  set first($net_name) ""
+  set last($net_name) ""
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if { [strip_stack_level $box] < 0 || [$box yMin] < $strip_low } {
+        continue
+      }
+      set strap [expr { ([$box xMin] + [$box xMax]) / 2 / $strap_pitch }]
+      if { $first($net_name) eq "" || $strap < $first($net_name) } {
+        set first($net_name) $strap
+      }
+      if { $last($net_name) eq "" || $strap > $last($net_name) } {
+        set last($net_name) $strap
+      }
+    }
+  }
+}
+
+# Remove the stacks under the other straps
 set removed 0
 set kept 0
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      if { [$box isVia] } {
-        set via [$box getTechVia]
-        if { $via == "NULL" } {
-          set via [$box getBlockVia]
-        }
-        set level [[$via getBottomLayer] getRoutingLevel]
-        if { $level < 2 || $level > 6 } {
-          continue
-        }
-      } else {
-        set level [[$box getTechLayer] getRoutingLevel]
-        if { $level < 3 || $level > 6 } {
-          continue
-        }
-      }
-      if { [$box yMin] < $strip_low } {
+      if { [strip_stack_level $box] < 0 || [$box yMin] < $strip_low } {
         continue
       }
       set strap [expr { ([$box xMin] + [$box xMax]) / 2 / $strap_pitch }]
       set rail [expr { ([$box yMin] + [$box yMax]) / 2 / $rail_pitch }]
-      if { ($strap + $rail) % $step == 0 } {
+      if { ($strap + $rail) % $step == 0 || $strap == $first($net_name) || $strap == $last($net_name) } {
         incr kept
         continue
       }
@@ -59,4 +81,4 @@ foreach net_name {VDD VSS} {
     }
   }
 }
-puts "Strip power vias and pads: removed $removed, kept $kept, one strap in $step of each rail above y = [expr { double($strip_low) / $dbu }] um."
+puts "Strip power vias and pads: removed $removed, kept $kept, one strap in $step of each rail and each net's first and last strap above y = [expr { double($strip_low) / $dbu }] um."
