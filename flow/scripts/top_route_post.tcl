@@ -15,5 +15,33 @@ for { set stage 0 } { $stage < $::env(TOP_RESET_DELAY_STAGES) } { incr stage } {
   set_dont_touch $buffer
 }
 
+# Give each input port that lost its buffer a buffer of its own again
+# Every switching port needs a buffer between it and the logic. The repairs
+# before routing may rebuild a cone so that the port's net feeds logic
+# straight (nine record inputs in run top-31). A new buffer after the port
+# takes over all its loads, and dont_touch keeps it through the repair below.
+set block [ord::get_db_block]
+set rebuffered {}
+foreach port [all_inputs -no_clocks] {
+  set bterm [$block findBTerm [get_name $port]]
+  set net [$bterm getNet]
+  if { $net == "NULL" || [llength [$net getITerms]] == 0 } {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if { ![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]] } {
+      set bare 1
+    }
+  }
+  if { $bare } {
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] \
+      -buffer_name port_buffer -net_name port_buffered]
+    set_dont_touch $buffer
+    lappend rebuffered [get_name $port]
+  }
+}
+puts "Input ports given a buffer again: [llength $rebuffered] ($rebuffered)"
+
 # Repair the scan enable's tree and the timing on extracted wires, and route again
 source $::env(ROUTED_REPAIR_TCL)
