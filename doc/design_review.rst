@@ -308,4 +308,23 @@ run does not yet exist.
      - ``rfe_top`` wires each tile's six chains to bits ``[6t+5:6t]`` of its scan ports. The
        stitch keeps the connection, adds a buffer at each port, and never removes a block
        as a dead driver.
-     - sign-off's ``equiv`` and ``rtl`` checks of the next top run
+     - sign-off's ``equiv`` and ``rtl`` checks of top-30 and top-32
+   * - C15
+     - One ICGx1 of the record links drove its branch's first buffer over a 10 fF net with
+       a 158 ps edge, so its 137 registers, all on port paths, stood 70 ps after the mean
+       arrival of the port registers, where 5% of the period (45.5 ps) is allowed (top-28).
+     - serious
+     - Before the tree, each top clock gate of 64 registers or more takes the ICGx3 drive
+       (43 of 434 gates).
+     - sign-off's clocks check of top-32
+   * - C16
+     - The strip's static drop was 6.8% against 1.8%: one rail carried 311 of the tree's
+       cells, lined up at a placement guide's edge, and the rails reached the M7 straps at
+       one strap in four, with 28 to 38 um of rail past the last stack at the die's edges
+       (top-28, top-30).
+     - serious
+     - The tree's cells are spread over neighbouring rows outside the guides, and the
+       strip keeps the rail stacks of every other strap and of each net's edge straps.
+       Global routing's overflow rose from 166 to 409 tracks, and detailed routing still
+       ends clean.
+     - sign-off's ir check of top-31 (1.24% on VDD, 1.73% on VSS) and of top-32

@@ -16,9 +16,13 @@ integrate ``rfe_top`` alone and need the tile's views only to read the top's hie
 View                Content
 ==================  ==============================================================
 GDS                 ``rfe_top`` with the tiles merged in, and ``rfe_tile``
-LEF                 abstract of ``rfe_tile``, pins and routing blockages up to M6
-Liberty             ``rfe_tile`` at the slow, typical and fast corners, each
-                    written in a session of its own from the routed layout
+LEF                 abstract of ``rfe_top``, pins, routing blockages up to M7 and
+                    the M9 supply straps; abstract of ``rfe_tile``, pins and
+                    routing blockages up to M6
+Liberty             ``rfe_top`` and ``rfe_tile`` at the slow, typical and fast
+                    corners, each written in a session of its own from the
+                    routed layout and the constraints without their driving
+                    cell
 Netlist             Verilog of each level after routing, scan chains stitched
 SPEF                extracted parasitics of each level
 SDC                 the constraints of each level for the ``func`` and ``shift``
@@ -26,10 +30,12 @@ SDC                 the constraints of each level for the ``func`` and ``shift``
 IR maps             static drop per rail at peak-load power, at both levels
 ==================  ==============================================================
 
-``make handoff`` builds the GDS, netlist, SPEF and SDC of both levels and the tile's LEF and
-Liberty views into ``build/handoff`` from a clean checkout with the installed tools. The
-top's own LEF and Liberty views are not written yet, and the IR maps are the sign-off run's
-``ir/NET.voltage.csv`` of each level. Figures that rest on an estimate are marked as such in
+``make handoff`` builds the GDS, netlist, SPEF, SDC, LEF and Liberty views of both levels
+into ``build/handoff`` from a clean checkout with the installed tools (``make top-abstract``
+writes the top's views alone). The IR maps are the sign-off run's ``ir/NET.voltage.csv`` of
+each level. The top's Liberty views carry its ports' timing arcs and checks as the router's
+timing model writes them; they were written from run top-31 and read back by the views' own
+session only, not checked against flat timing. Figures that rest on an estimate are marked as such in
 the run records.
 
 Clocks

@@ -428,3 +428,23 @@ uncertainties; before the clock tree, clocks are ideal and hold is only indicati
      - not run
      - not recorded
      - `top_route.rst <top_route.rst>`_
+   * - top-30
+     - rfe_top
+     - routed; sign-off checks of equivalence, RTL, crossings, electrical and slack pass; drop fails
+     - slack check passed
+     - 0
+     - slack check passed
+     - 166, 0 router violations
+     - not run
+     - 43,032 synthesized
+     - `top_route.rst <top_route.rst>`_
+   * - top-31
+     - rfe_top
+     - routed; whole sign-off run stopped after routing: drop passes, nine input ports without a buffer
+     - slack check passed
+     - 0
+     - slack check passed
+     - 409, 0 router violations
+     - passed LVS; DRC not run
+     - 43,032 synthesized
+     - `top_route.rst <top_route.rst>`_

@@ -308,3 +308,85 @@ path that enters a tile has 37.1 ps and the worst inside a tile 17.8 ps. At the 
 the top's 12,224 ``clk`` registers see 426.2 to 517.2 ps (mean 447.6 ps) and each tile's
 5,818 registers a spread of 18 ps about means from 438.2 to 460.0 ps, so the tiles' mean
 lies 5.8 ps after the top's.
+
+top-30: scan in the RTL, stronger clock gates, spread tree rows
+-----------------------------------------------------------------
+
+Three changes came from top-28's sign-off report, each traced to its cause first:
+
+- **Scan in the RTL.** ``rfe_top`` wires each tile's chains to bits ``[6t+5:6t]`` of its scan
+  ports (review row C14), and the stitch keeps the connection. Synthesis then gave 43,032
+  cells, and the bench, coverage and mutants passed as before (``make test``, the same three
+  survivors).
+- **One late gated branch.** Flat timing of top-28 put all 137 registers of
+  ``g_cluster[4].u_link_in.g_entry[3]``, every one a port register, 70 to 78 ps after the
+  others; the clock path showed their ICGx1 driving a 10 fF net with a 158 ps edge
+  (76.7 ps through the gate against 42.6 ps in the next entry). Each top clock gate of 64
+  registers or more now takes the ICGx3 drive before the tree (43 of 434 gates;
+  ``flow/scripts/top_cts_pre.tcl``).
+- **Tree cells in one row.** The drop map of top-28 put its worst rails at y = 212.2 to
+  212.5 um, which carried 1.4 mW, thirty times the strip's median rail: 311 of the tree's
+  1,049 cells stood there, lined up at the top edge of the column guides, and rows at the
+  cluster guides' edges held 151 and 185 more. After the tree, each row's tree cells now
+  move in turn by 0, +-2, ... 16 rows to rows outside the guides
+  (``flow/scripts/clock_tree_spread.tcl``).
+
+A first try bounded the tree's skew instead (``clock_tree_synthesis -max_skew 35``). The
+tree's latency came out at 290 to 573 ps, against 233 to 496 ps in top-29, so the bound was
+taken back. Four tree builds from one placement, on estimated wires, then showed the cause:
+without a bound the port registers stood from 12 ps before to 20 ps after their mean, and
+``-no_timing``, ``-may_skew 20`` and ``-max_skew 70`` moved the whole tree 0 to 23 ps later
+without narrowing it. The lateness of top-28 came from the one weak gate. Spreading into the guides made a guide
+six sites short in global routing's legalization, so the spread now keeps out of them.
+
+Sign-off checks on top-30 (``signoff run signoff/rfe_top.toml --only
+equiv,rtl,crossings,ir,clocks,slack,electrical,placement,structure``; the clocks check was
+stopped before it ended)::
+
+    PASS  structure    7 of 7 items passed
+    PASS  placement    4 of 4 items passed
+    FAIL  equiv        6 of 7: only the pending row of the tile scan inputs, to remove
+    PASS  crossings    10 of 10 items passed
+    FAIL  rtl          6 of 8: only the pending rows of the tile scan inputs, to remove
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        45 of 45 items passed
+    OPEN  ir           drop/VDD: 2.8597 % (at most 1.8), 20 mV at
+          g_cluster[7].u_link_in.head_data[120]$_DFF_P_ (412.749, 262.71)
+          drop/VSS: 3.0867 % (at most 1.8), 21.6 mV at hold43885 (413.289, 268.92)
+
+The drop fell from 6.8% to 2.9%, but each rail now sagged in a saw-tooth between its stacks
+43 um apart (up to 1.7%), and more at both ends of the die, where a rail ran 28 to 38 um past
+its last stack (2.6 to 2.9%).
+
+top-31: stacks at every other strap
+-----------------------------------
+
+The strip keeps the rail stacks of one strap in two, staggered, and every rail's stacks at
+its net's first and last strap (``TOP_STRIP_VIA_STEP = 2``; 37,520 vias and pads kept and
+33,768 removed). Global routing left 409 tracks of overflow, against 166 in top-30, mostly on
+M2 (215) and in a stripe at x = 262 um near the north edge of the strip, and detailed
+routing ended with no violation.
+
+.. image:: img/top31_congestion.png
+   :width: 480
+
+Top-31's whole sign-off run was stopped after its routing check (1,983 s), once it had
+shown two things::
+
+    FAIL  electrical   12 of 13 items passed
+          fail port_buffers: 9 ports meet logic with no buffer or pad between:
+          rec_data[102], rec_data[103], rec_data[117], rec_data[242], rec_data[262] and 4 more
+    FAIL  ir           2 of 4 items passed: only the two pending rows, to remove
+
+The drop passed: 1.24% on VDD at ``clkbuf_2_0_0_clk`` (162.5, 216.8) and 1.73% on VSS at
+(250.1, 217.1), where two leaf buffers of ``clk`` stand side by side (29 and 20 uW), from
+``ir/NET.voltage.csv`` of that run. The repairs before routing had rebuilt the cones behind
+nine record inputs so that their nets fed logic straight. The route stage's hook now gives
+each input port whose net reaches anything but buffers a BUFx2 of its own, kept with
+dont_touch, before the routed repair (``flow/scripts/top_route_post.tcl``).
+
+The top's own checks on top-31: ``make scan-sim-top xsim-top GATE_TILE_STAGE=6_final
+GATE_TOP_STAGE=6_final`` passed (62 of 62 chains shift their length, longest 970; no checked
+output unknown after reset), and ``make check-floorplan-top-final`` passed but for the
+strip's crossings (64.2% of the tracks at the centre cut and 73.5% at x = 261.9 um, against
+60%), with SLVT at 15.3% of cells and channels at most 11.18 um.
