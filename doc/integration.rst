@@ -34,9 +34,9 @@ IR maps             static drop per rail at peak-load power, at both levels
 into ``build/handoff`` from a clean checkout with the installed tools (``make top-abstract``
 writes the top's views alone). The IR maps are the sign-off run's ``ir/NET.voltage.csv`` of
 each level. The top's Liberty views carry its ports' timing arcs and checks as the router's
-timing model writes them; they were written from run top-31 and read back by the views' own
-session only, not checked against flat timing. Figures that rest on an estimate are marked as such in
-the run records.
+timing model writes them. They were written from run top-32; no check of the project reads
+them back or compares them with flat timing. Figures that rest on an estimate are marked as
+such in the run records.
 
 Clocks
 ======

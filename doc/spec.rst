@@ -605,15 +605,20 @@ pins and the top's at its bumps.
 Figure                                      Value               Run
 ==========================================  ==================  =========
 Tile, from its M6 pins, at 6.96 mW          0.145% (1.0 mV)     tile-8
-Top, VDD, worst point in the strip          6.82% (47.7 mV)     top-28
-Top, VSS, worst point in the strip          5.63% (39.4 mV)     top-28
-Top, VDD, rows outside the strip            0.75% at most       top-28
+Top, VDD, worst point in the strip          1.24% (8.7 mV)      top-32
+Top, VSS, worst point in the strip          1.73% (12.1 mV)     top-32
+Top, rows outside the strip                 0.75% VDD, 0.45%    top-32
+                                            VSS at most
+Top, VDD and VSS, before the changes below  6.82%, 5.63%        top-28
 ==========================================  ==================  =========
 
-The tile holds its share with room. The top misses its share in the strip, where the rails
-reach the M7 straps only at one strap in four of each net since the stacks were thinned
-for routing (top-26), and its worst points are the clock buffers there. This is open, and
-the drop at each tile placement from the project's own check has not been measured.
+Both levels hold their shares; the top's VSS keeps 0.07 points of its 1.8%. Its worst
+points lie in the strip, at two leaf buffers of the ``clk`` tree that stand side by side.
+The strip's rails reach the M7 straps through via stacks that block routing tracks, so
+the strip keeps the stacks of every other strap, staggered from rail to rail, and those of
+each net's first and last strap, and the tree's cells are spread over neighbouring rows;
+with one strap in four and the tree's cells lined up in one row the strip dropped 6.82%
+(top-28).
 
 Peak load
 ---------

@@ -448,3 +448,13 @@ uncertainties; before the clock tree, clocks are ideal and hold is only indicati
      - passed LVS; DRC not run
      - 43,032 synthesized
      - `top_route.rst <top_route.rst>`_
+   * - top-32
+     - rfe_top
+     - routed, whole sign-off run: every check of the top passes; ``levels`` fails until the tile's run is redone on the current RTL
+     - +21.9 (sign-off)
+     - 0
+     - +3.7 (sign-off)
+     - 409, 0 router violations
+     - 0
+     - 43,024 synthesized, 77,198 placed
+     - `top_route.rst <top_route.rst>`_

@@ -14,16 +14,16 @@ rfe_tile,synth_cells,23966
 rfe_tile,timed_endpoints,25571
 rfe_tile,wire_length_um,132978
 rfe_top,bench_sustained_beats_per_cycle,5.19
-rfe_top,cell_area_um2,10527.5
+rfe_top,cell_area_um2,10909.2
 rfe_top,core_area_um2,113173
 rfe_top,die_area_um2,114662
 rfe_top,excepted_endpoints,1057
 rfe_top,exceptions,16
-rfe_top,hold_slack_ns,0.004014
+rfe_top,hold_slack_ns,0.003721
 rfe_top,max_delays_ns,0.909
 rfe_top,period_ns,0.909
-rfe_top,power_mw,73.3513
-rfe_top,setup_slack_ns,0.015889
-rfe_top,synth_cells,43130
+rfe_top,power_mw,74.0317
+rfe_top,setup_slack_ns,0.021862
+rfe_top,synth_cells,43024
 rfe_top,timed_endpoints,58533
-rfe_top,wire_length_um,1.40976e+06
+rfe_top,wire_length_um,1.41289e+06

@@ -390,3 +390,97 @@ GATE_TOP_STAGE=6_final`` passed (62 of 62 chains shift their length, longest 970
 output unknown after reset), and ``make check-floorplan-top-final`` passed but for the
 strip's crossings (64.2% of the tracks at the centre cut and 73.5% at x = 261.9 um, against
 60%), with SLVT at 15.3% of cells and channels at most 11.18 um.
+
+top-32: port buffers after routing, and the whole sign-off run
+--------------------------------------------------------------
+
+Top-32 is top-31 with the route stage's new hook: 18 input ports got a buffer of their own
+again (12 record inputs, ``scan_en``, ``test_mode`` and four scan inputs), and the routed
+repair ended at +7.9 ps of setup and +10.0 ps of hold by the router's reading. Global routing
+is top-31's (409 tracks over), and detailed routing ended with no violation.
+
+The whole sign-off run of top-32 (``signoff run signoff/rfe_top.toml --record``, 102 minutes)
+passed every check of the top and failed only ``levels``::
+
+    PASS  size         2 of 2     PASS  placement    4 of 4     PASS  structure    7 of 7
+    PASS  design      14 of 14    PASS  bench       14 of 14    PASS  coverage     3 of 3
+    PASS  grid         7 of 7     PASS  crossings   10 of 10    PASS  macros       7 of 7
+    PASS  equiv        6 of 6     PASS  rtl          6 of 6     PASS  parasitics   3 of 3
+    PASS  electrical  13 of 13    PASS  slack       45 of 45    PASS  corners     11 of 11
+    PASS  gatesim     20 of 20    PASS  mutants      2 of 2     PASS  power        4 of 4
+    PASS  lvs          7 of 7     PASS  routing      6 of 6     PASS  ir           2 of 2
+    PASS  drc          3 of 3     PASS  exceptions   3 of 3     PASS  clocks      16 of 16
+    PASS  constrained 19 of 19    PASS  sdc         23 of 23    PASS  goals        1 of 1
+    FAIL  levels       0 of 1 items passed
+          fail rfe_tile: build/signoff/rfe_tile/report.json says PASS, but changed
+          since: rtl/top/rfe_top.sv
+    SIGNOFF FAIL rfe_top (not signed off): 28 passed; failed: levels
+
+    ir      drop/VDD: 1.2361 % (at most 1.8), 8.65 mV at clkbuf_2_0_0_clk (162.54, 216.81)
+    ir      drop/VSS: 1.7291 % (at most 1.8), 12.1 mV at clkbuf_leaf_34_clk (249.966, 217.08)
+    clocks  port_skew/func/SS/clk: 0.036749 ns (at most 0.04545),
+            u_fetch_xbar.response_valid[0]$_SDFF_PP0_/CLK at 0.4432, mean 0.48;
+            0 of 6416 port registers over
+    electrical  port_buffers: 0 ports meet logic with no buffer or pad between
+
+The tile's own whole run (tile-8) predates the scan connection in ``rfe_top``'s RTL, which
+the tile's run reads as part of the design, so ``levels`` asks for the tile's run again on
+the same GDS and the current RTL.
+
+==========================  =========================================
+Figure (top-32, sign-off)   Value
+==========================  =========================================
+Setup slack                 +21.9 ps (func, SS)
+Hold slack                  +3.7 ps (shift, FF); +7.6 ps in func at FF
+Port register skew          36.7 ps at most from the mean (limit 45.5)
+Clock slew at registers     37.9 ps at most (typical corner)
+Power at peak load          74.03 mW, the eight tiles at 55.70 mW
+Static drop                 1.24% on VDD, 1.73% on VSS (limit 1.8%)
+Synthesized cells           43,024
+Placed cells                77,198
+==========================  =========================================
+
+.. image:: img/rfe_top_6_final.png
+   :width: 480
+
+Flat timing of top-32
+~~~~~~~~~~~~~~~~~~~~~
+
+``make flat-timing TOP_SIGNOFF_OUT=build/flat32/top`` (a copy of the whole run's
+``layout/final.v`` and ``parasitics/{SS,FF}.spef``, with tile-8's) annotated all 319,572
+drivers and passed at both corners:
+
+==========================  ===================  ===================
+Figure                      Slow corner          Fast corner
+==========================  ===================  ===================
+Setup WNS / failing         +16.1 ps / 0         not timed
+Hold WNS / failing          +7.8 ps / 0          +1.9 ps / 0
+==========================  ===================  ===================
+
+The worst hold paths at both corners run from the record inputs into the link buffers, in
+the top alone. At the slow corner the top's 12,224 ``clk`` registers see 443.0 to 513.0 ps
+(mean 480.2 ps), and the tiles' means lie 7.6 ps before the top's.
+
+The top's own checks on top-32 pass as on top-31: ``make scan-sim-top xsim-top`` (62 of 62
+chains, no checked output unknown) and ``make check-floorplan-top-final`` but for the
+strip's crossings (64.2% and 73.5% against 60%). ``make top-abstract`` wrote the top's LEF
+and its slow, typical and fast Liberty views from top-32, each in a session of its own.
+
+Idle and sustained power of top-28
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The gate-level idle and sustained runs of ``scripts/power.mk`` ran on the routed netlists of
+top-28 and tile-8 with their parasitics (``make power-check`` with ``PWR_TOP_NETLIST``,
+``PWR_TOP_SPEF``, ``PWR_TILE_NETLIST`` and ``PWR_TILE_SPEF`` pointing at copies of each
+level's ``6_final.v`` and ``6_final.spef``), each analysed alone. The peak-load run, which the
+drop at each tile placement needs, was stopped after 70 minutes by the machine's memory
+limit while a whole sign-off run shared the machine, so ``scripts/power_check.py`` was run on
+the two runs that ended::
+
+    run           cells  annotated   total mW   top mW  u_tile0 ... u_tile7
+    idle         298587    100.00%      4.154    2.286    0.243 ...   0.218
+    sustained    298587    100.00%    116.913   33.647   10.629 ...  10.322
+    PASS idle: 4.154 mW idle against 116.913 mW sustained is 3.6%, limit 15.0%
+
+The same runs on top-32's netlist were started and had not ended when these records were
+written.

@@ -12,42 +12,42 @@ and placed eight times, and `rfe_top`.
 ![Routed top](runs/img/rfe_top_6_final.png)
 
 Both levels are routed to GDS. **`rfe_tile` is signed off** (SIGNOFF PASS, run tile-8).
-**`rfe_top` is not signed off.** Its whole sign-off run (top-28) ends in SIGNOFF FAIL, with 23
-checks passed: it fails on the static drop in the strip, on the skew of 137 port registers
-from the mean clock arrival, on 17 scan enable pins over their slew limit, and on the tiles'
-scan inputs, which the RTL ties low and the layout wires to the top's scan ports, and leaves
-the reset crossing into the tiles open. Slack, DRC, LVS, routing, gate-level simulation,
-power, mutants, exceptions and constraints pass.
-[signoff/pending](signoff/pending) gives each failure with its cause. The committed flow
-builds top-29, which repairs the scan enable's tree; sign-off's electrical and slack checks
-pass on it, and it had no whole run. The RTL is frozen at commit d6f64d0. The
-figures below come from the runs recorded in [runs/](runs/README.rst), made from the sources
-of commit 120208a, whose flow built tile-8 and top-28.
+**`rfe_top` is not signed off yet.** Its whole sign-off run (top-32) passes every check of
+the top, slack, clocks, drop, DRC, LVS, equivalence, crossings and electrical limits among
+them, and fails only `levels`: the tile's whole run predates the RTL change that wires the
+tiles' scan chains to the top's ports, which the tile's run reads as part of the design, so
+it must be run again on the same tile GDS before the top's run can pass.
+[signoff/pending](signoff/pending) lists what else stays open (the strip's crossings and the
+routed tile's utilization, from the project's own checks). The RTL is frozen at commit
+d6f64d0; one later change, which the sign-off report of top-28 asked for, is listed in the
+specification. The figures below come from the runs recorded in [runs/](runs/README.rst):
+tile-8 from the sources of commit 120208a, and top-32 from those of commit 4f50f7d (its
+sign-off run used the pending list as later committed).
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 909 ps | no negative slack | tile +18.0 ps, top +15.9 ps (sign-off); flat +7.6 ps | tile-8, top-28 |
-| Hold at SS and FF | no negative slack | tile +8.8 ps, top +4.0 ps (sign-off); flat +12.1 ps at SS, +6.6 ps at FF | tile-8, top-28 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 909 ps | no negative slack | tile +18.0 ps, top +21.9 ps (sign-off); flat +16.1 ps | tile-8, top-32 |
+| Hold at SS and FF | no negative slack | tile +8.8 ps, top +3.7 ps (sign-off); flat +7.8 ps at SS, +1.9 ps at FF | tile-8, top-32 |
 | Uncertainty | setup 27 ps, hold 8 ps | in the constraints of both modes; sign-off's sdc check passes on the tile | tile-8 |
-| Port budgets | records 455 ps, requests 410 ps, responses 410 ps, fine-rasterizer links 365 ps, APB 5 ns | constrained from the mean clock arrival, timed by sign-off at both levels | tile-8, top-28 |
+| Port budgets | records 455 ps, requests 410 ps, responses 410 ps, fine-rasterizer links 365 ps, APB 5 ns | constrained from the mean clock arrival, timed by sign-off at both levels | tile-8, top-32 |
 | Tile utilization | 58% | 57.7% placed, 61.1% routed (after the tree and 1,808 hold buffers) | tile-8 |
-| Top channels | at most 12 um | 10.75 to 11.23 um | top-28 |
-| Outline | 3:2 | 414.72 x 276.48 um | top-28 |
-| SLVT share | at most 32% of cells at each level | tile 12.0%, top 14.4% of its cells, routed | tile-8, top-28 |
-| Static IR drop | 3% per rail at 1.25 x peak power (0.6% tile, 1.8% top) | tile 0.145% (sign-off); top 6.82% on VDD and 5.63% on VSS in the strip, fails | tile-8, top-28 |
-| Idle power | at most 15% of the sustained workload's | not yet measured on the routed netlists (the gate-level sustained run had not ended) | |
-| Peak-load power | for the drop analysis | tile 6.96 mW, top 73.35 mW with its tiles (sign-off) | tile-8, top-28 |
-| Port register skew | within 5% of the period of the mean arrival | tile passes; top 69.6 ps for 137 of 6,417 port registers, fails | tile-8, top-28 |
+| Top channels | at most 12 um | widest 11.18 um | top-32 |
+| Outline | 3:2 | 414.72 x 276.48 um | top-32 |
+| SLVT share | at most 32% of cells at each level | tile 12.0%, top 15.3% of its cells, routed | tile-8, top-32 |
+| Static IR drop | 3% per rail at 1.25 x peak power (0.6% tile, 1.8% top) | tile 0.145%, top 1.24% on VDD and 1.73% on VSS (sign-off) | tile-8, top-32 |
+| Idle power | at most 15% of the sustained workload's | 4.154 mW idle against 116.9 mW sustained, 3.6% (the project's check, gate-level runs of the routed netlists, 100% of cells annotated) | tile-8, top-28 |
+| Peak-load power | for the drop analysis | tile 6.96 mW, top 74.03 mW with its tiles (sign-off) | tile-8, top-32 |
+| Port register skew | within 5% of the period of the mean arrival | tile passes; top 36.7 ps at most (limit 45.5 ps) | tile-8, top-32 |
 | Sustained throughput | at least 4 attribute beats per cycle | 5.19 on the RTL | `+test=sustained` |
 | Fetch round trip | at most 7 cycles without bank time | 5 by construction; the bench bounds beat latency | `+test=wake` |
 | Mutants caught | 26 of 30 over all modules, 14 of 20 in control logic | top 28 of 30 and 19 of 20; tile 93.3% and 95.0% | `make test`, tile-8 |
 | Coverage | 90% of lines and branches | 100% at both levels | `make test`, tile-8 |
-| Scan | chains of about 1,000 flops at most, one clock each | tile 6 chains of 969 or 970; top 13 on `clk` of 940 or 941 and 1 on `pclk` of 245; all 62 shift in the routed netlists | tile-8, top-28 |
-| Cells | tile 26,000, top 17,000 planned | tile 23,966 synthesized (27,964 placed); top 43,138 synthesized (74,875 placed) | tile-8, top-28 |
-| Strip wires | below 60% of the strip's tracks | 64.5% at the centre cut of the routed top | top-28 |
-| Routing | no overflow, no violation | top 118 tracks over in global routing, no router violation at either level | tile-8, top-26 |
+| Scan | chains of about 1,000 flops at most, one clock each | tile 6 chains of 969 or 970; top 13 on `clk` of 940 or 941 and 1 on `pclk` of 245; all 62 shift in the routed netlists | tile-8, top-32 |
+| Cells | tile 26,000, top 17,000 planned | tile 23,966 synthesized (27,964 placed); top 43,024 synthesized (77,198 placed) | tile-8, top-32 |
+| Strip wires | below 60% of the strip's tracks | 64.2% at the centre cut of the routed top, fails | top-32 |
+| Routing | no overflow, no violation | top 409 tracks over in global routing, no router violation at either level | tile-8, top-32 |
 
 ## Using the repository
 
@@ -57,6 +57,7 @@ of commit 120208a, whose flow built tile-8 and top-28.
 | `make tile-final` | the tile from synthesis to GDS: floorplan, scan, power grid, placement, clock tree, routing |
 | `make tile-abstract` | the tile's LEF and a Liberty view for each corner, each written in a session of its own |
 | `make top-final` | the top from synthesis to GDS with the tile's views, the tile's GDS merged in |
+| `make top-abstract` | the routed top's LEF and a Liberty view for each corner, each written in a session of its own |
 | `make signoff` | both levels to GDS, then the whole sign-off run of the tile and of the top |
 | `make handoff` | GDS, netlist, SPEF, SDC, LEF and Liberty of both levels in `build/handoff` |
 | `make tile-ci` | the tile through placement, held to its constraints, placement and supplies, and proved equal to the RTL |
@@ -97,21 +98,16 @@ results to live elsewhere.
 
 ## Open
 
-- `rfe_top` sign-off (run top-28): the static drop in the strip is 6.82% on VDD and 5.63% on
-  VSS against the top's share of 1.8%, since the strip's rails reach the M7 straps at one
-  strap in four after the stacks were thinned for routing; 48 tile scan inputs differ from
-  the RTL, which ties them low, in the equivalence and RTL checks, whose fix is to carry the
-  scan connection in the RTL, an RTL change after freeze that this report asks for; and the
-  top's reset crossing check cannot see the tiles' own synchronizers; and 137 port registers
-  lie up to 70 ps from the mean clock arrival, since nothing bounds the tree's skew at the
-  ports. The 17 scan enable pins
-  over their slew limit in top-28 are repaired in top-29, whose electrical and slack checks
-  pass; top-29 has had no whole run. See [signoff/pending](signoff/pending).
-- The strip's crossings are 64.5% of its tracks at the centre cut, against 60%.
+- `rfe_top` sign-off (run top-32): only `levels` fails, until the tile's whole run is done
+  again on the current RTL (the tile's GDS is unchanged). See
+  [runs/top_route.rst](runs/top_route.rst).
+- The strip's crossings are 64.2% of its tracks at the centre cut, against 60%.
 - The routed tile fills 61.1% of its core against the 58% target.
-- Idle against sustained power on the routed netlists, and the drop at each tile placement
-  from the project's own check, have not been measured: the gate-level sustained run of the
-  whole array did not end in this session.
-- The top's own LEF and Liberty views are not written.
+- Idle against sustained power was measured on the routed netlists of top-28 and tile-8
+  (3.6%), not yet on top-32's. The drop at each tile placement from the project's own check
+  has not been measured: its peak-load gate-level run of top-28 was stopped by the machine's
+  memory limit after 70 minutes.
+- The top's LEF and Liberty views (`make top-abstract`) are written, but no check of the
+  project reads them back.
 - Sign-off's figures of the top name the runs in [runs/top_route.rst](runs/top_route.rst);
   the tile's whole run passes.
