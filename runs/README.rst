@@ -458,3 +458,13 @@ uncertainties; before the clock tree, clocks are ideal and hold is only indicati
      - 0
      - 43,024 synthesized, 77,198 placed
      - `top_route.rst <top_route.rst>`_
+   * - tile-9
+     - rfe_tile
+     - tile-8's GDS, whole sign-off run on the current RTL: SIGNOFF PASS
+     - +18.0 (sign-off)
+     - 0
+     - +8.8 (sign-off)
+     - 0 (router)
+     - 0
+     - 23,966 synthesized, 27,964 placed
+     - `tile_route.rst <tile_route.rst>`_

@@ -115,3 +115,17 @@ one cycle early or late, and no run measures the walker's cycle count; they stay
 
 .. image:: img/rfe_tile_6_final.png
    :width: 400
+
+tile-9: the whole run again on the current RTL
+----------------------------------------------
+
+Tile-9 is tile-8's GDS, unchanged, run whole again (``signoff run signoff/rfe_tile.toml
+--record``, 20 minutes) after ``rfe_top``'s RTL began to wire the tiles' scan chains to its
+ports: the tile's run reads the whole design's RTL, and the top's ``levels`` check asks for a
+tile run on the current RTL. It passed, and its recorded figures equal tile-8's::
+
+    PASS  slack        36 of 36     PASS  clocks      10 of 10     PASS  drc         3 of 3
+    PASS  lvs           7 of 7      PASS  ir           2 of 2      PASS  rtl         6 of 6
+    PASS  equiv         5 of 5      PASS  mutants      2 of 2      PASS  power       3 of 3
+    SIGNOFF PASS rfe_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt,
+    levels, goals, faults, record

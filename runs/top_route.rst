@@ -482,5 +482,25 @@ the two runs that ended::
     sustained    298587    100.00%    116.913   33.647   10.629 ...  10.322
     PASS idle: 4.154 mW idle against 116.913 mW sustained is 3.6%, limit 15.0%
 
-The same runs on top-32's netlist were started and had not ended when these records were
-written.
+Idle and sustained power of top-32
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same runs on the routed netlists of top-32 and tile-8 (``PWR_BUILD=build/pwr32``, copies
+of each level's ``6_final.v``, ``6_final.spef`` and top-32's ``6_final.odb``), each analysed
+alone, gave::
+
+    run           cells  annotated   total mW   top mW  u_tile0 ... u_tile7
+    idle         300910    100.00%      4.115    2.247    0.243 ...   0.218
+    sustained    300910    100.00%    117.848   34.550   10.624 ...  10.334
+    PASS idle: 4.115 mW idle against 117.848 mW sustained is 3.5%, limit 15.0%
+
+Idle is standard-cell power with no records in flight and both clocks running. Of its
+4.115 mW, the clock network takes 43.0% (1.769 mW), the registers 41.4% (1.706 mW, almost all
+internal power at their clock pins that still toggle) and other logic 15.6%, most of that
+leakage.
+
+``levels`` after tile-9
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Once tile-9 had passed, ``signoff run signoff/rfe_top.toml --only levels`` passed (1 of 1
+items). That is no whole run: the top stays unsigned until its whole run passes on this GDS.

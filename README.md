@@ -11,18 +11,19 @@ and placed eight times, and `rfe_top`.
 
 ![Routed top](runs/img/rfe_top_6_final.png)
 
-Both levels are routed to GDS. **`rfe_tile` is signed off** (SIGNOFF PASS, run tile-8).
-**`rfe_top` is not signed off yet.** Its whole sign-off run (top-32) passes every check of
-the top, slack, clocks, drop, DRC, LVS, equivalence, crossings and electrical limits among
-them, and fails only `levels`: the tile's whole run predates the RTL change that wires the
-tiles' scan chains to the top's ports, which the tile's run reads as part of the design, so
-it must be run again on the same tile GDS before the top's run can pass.
-[signoff/pending](signoff/pending) lists what else stays open (the strip's crossings and the
-routed tile's utilization, from the project's own checks). The RTL is frozen at commit
-d6f64d0; one later change, which the sign-off report of top-28 asked for, is listed in the
-specification. The figures below come from the runs recorded in [runs/](runs/README.rst):
-tile-8 from the sources of commit 120208a, and top-32 from those of commit 4f50f7d (its
-sign-off run used the pending list as later committed).
+Both levels are routed to GDS. **`rfe_tile` is signed off** (SIGNOFF PASS, runs tile-8 and
+tile-9; tile-9 is the whole run again on the same GDS and the current RTL). **`rfe_top` is
+not signed off yet.** Its whole sign-off run (top-32) passes every check of the top, slack,
+clocks, drop, DRC, LVS, equivalence, crossings and electrical limits among them, and failed
+only `levels`, because the tile's whole run then predated the RTL change that wires the
+tiles' scan chains to the top's ports. With tile-9 in place, `levels` alone passes
+(`signoff run signoff/rfe_top.toml --only levels`), but the top has had no whole run since,
+so it is not signed off. [signoff/pending](signoff/pending) lists what else stays open (the
+strip's crossings and the routed tile's utilization, from the project's own checks). The
+RTL is frozen at commit d6f64d0; one later change, which the sign-off report of top-28 asked
+for, is listed in the specification. The figures below come from the runs recorded in
+[runs/](runs/README.rst): tile-8 from the sources of commit 120208a, and top-32 from those of
+commit 4f50f7d (its sign-off run used the pending list as later committed).
 
 ## Targets
 
@@ -37,7 +38,7 @@ sign-off run used the pending list as later committed).
 | Outline | 3:2 | 414.72 x 276.48 um | top-32 |
 | SLVT share | at most 32% of cells at each level | tile 12.0%, top 15.3% of its cells, routed | tile-8, top-32 |
 | Static IR drop | 3% per rail at 1.25 x peak power (0.6% tile, 1.8% top) | tile 0.145%, top 1.24% on VDD and 1.73% on VSS (sign-off) | tile-8, top-32 |
-| Idle power | at most 15% of the sustained workload's | 4.154 mW idle against 116.9 mW sustained, 3.6% (the project's check, gate-level runs of the routed netlists, 100% of cells annotated) | tile-8, top-28 |
+| Idle power | at most 15% of the sustained workload's | 4.115 mW idle against 117.8 mW sustained, 3.5% (the project's check, gate-level runs of the routed netlists, 100% of cells annotated) | tile-8, top-32 |
 | Peak-load power | for the drop analysis | tile 6.96 mW, top 74.03 mW with its tiles (sign-off) | tile-8, top-32 |
 | Port register skew | within 5% of the period of the mean arrival | tile passes; top 36.7 ps at most (limit 45.5 ps) | tile-8, top-32 |
 | Sustained throughput | at least 4 attribute beats per cycle | 5.19 on the RTL | `+test=sustained` |
@@ -98,15 +99,14 @@ results to live elsewhere.
 
 ## Open
 
-- `rfe_top` sign-off (run top-32): only `levels` fails, until the tile's whole run is done
-  again on the current RTL (the tile's GDS is unchanged). See
-  [runs/top_route.rst](runs/top_route.rst).
+- `rfe_top` sign-off: the whole run of top-32 failed only `levels`; after the tile's run
+  tile-9, `levels` passes alone, and a whole run of the top on the same GDS is still due.
+  See [runs/top_route.rst](runs/top_route.rst).
 - The strip's crossings are 64.2% of its tracks at the centre cut, against 60%.
 - The routed tile fills 61.1% of its core against the 58% target.
-- Idle against sustained power was measured on the routed netlists of top-28 and tile-8
-  (3.6%), not yet on top-32's. The drop at each tile placement from the project's own check
-  has not been measured: its peak-load gate-level run of top-28 was stopped by the machine's
-  memory limit after 70 minutes.
+- The drop at each tile placement from the project's own check (`make ir-check`) waits on
+  its peak-load gate-level run of top-32, which had not ended when this was written; the
+  one of top-28 was stopped by the machine's memory limit after 70 minutes.
 - The top's LEF and Liberty views (`make top-abstract`) are written, but no check of the
   project reads them back.
 - Sign-off's figures of the top name the runs in [runs/top_route.rst](runs/top_route.rst);
