@@ -411,6 +411,9 @@ Tile mean arrival (sign-off, SS / TT / FF)               232 / 168 / 132 ps     
 Gating check of the tile's root gate, setup / hold       +126.0 / +176.4 ps      tile-8
 Top ``clk`` tree, built (tiles' pins to top registers)   233.3 to 495.9 ps       top-26
 Top ``pclk`` tree, built                                 148.2 to 167.8 ps       top-26
+Top ``clk`` registers, flat timing, slow corner          443.0 to 513.0 ps       top-32
+Top port registers from their mean (sign-off, SS)        36.7 ps at most         top-32
+Top clock gates given the ICGx3 drive (64 registers up)  43 of 434               top-32
 =======================================================  ======================  =========
 
 The tile's insertion came out 5 to 20 ps over the 245 ps share, and the gating check of its
@@ -521,10 +524,10 @@ tracks, a strip about 6 um taller, and the 3:2 outline then widens the die by ab
 
 With 11 um channels the strip is 75.33 um tall and holds 4,431 tracks. The routed top
 (top-26) has 2,845 crossings at the centre cut (64.2%) and 3,130 at the most crowded cut of
-the sweep (70.6%), so the bound is still missed. It routes nonetheless, because the guide of
-the crossbars' control is 110 um wide, every cell keeps a free site on each side, and the
-strip's rail stacks are thinned (see the power grid), which the 60% bound on raw tracks did
-not assume.
+the sweep (70.6%), so the bound is still missed; top-32 has 2,839 (64.2%) and 3,251 (73.5%)
+of 4,423. It routes nonetheless, because the guide of the crossbars' control is 110 um wide,
+every cell keeps a free site on each side, and the strip's rail stacks are thinned (see the
+power grid), which the 60% bound on raw tracks did not assume.
 
 Pins
 ----
@@ -555,6 +558,12 @@ M7      vertical    top straps over the whole die, with vias onto each tile's M6
 M8      horizontal  top straps, power only
 M9      vertical    top straps under the bump columns of their own rail, power only
 ======  ==========  ===============================================================
+
+The top's rails reach the M7 straps through via stacks from M2, which block tracks of M3 to
+M6 at their rail. In the channels and margins every stack stands. In the strip each rail
+keeps the stacks of every other strap of its net, staggered from rail to rail, and those of
+its net's first and last strap, so that the strip's crossings keep most of their M4 and M6
+tracks (from top-31; one strap in four, from top-26, dropped too much).
 
 VDD and VSS bumps sit on a 50 um grid starting at (25, 25) um. Column i, at x = 25 + 50i,
 carries VDD for even i and VSS for odd i, so each rail has a bump column every 100 um with a
