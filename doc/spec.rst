@@ -619,9 +619,15 @@ Top, VSS, worst point in the strip          1.73% (12.1 mV)     top-32
 Top, rows outside the strip                 0.75% VDD, 0.45%    top-32
                                             VSS at most
 Top, VDD and VSS, before the changes below  6.82%, 5.63%        top-28
+Project's check at the peak run's 144 mW:
+each tile placement, sum of both levels     1.34% at most       top-32
+top's own worst point, VDD / VSS            2.53% / 2.38%       top-32
 ==========================================  ==================  =========
 
-Both levels hold their shares; the top's VSS keeps 0.07 points of its 1.8%. Its worst
+At sign-off's workload (74.0 mW) both levels hold their shares; the top's VSS keeps 0.07
+points of its 1.8%. The project's own check runs at the peak run's power, 144.0 mW: there
+every tile placement holds, but the top's own worst points in the strip exceed its share,
+which stays open. Its worst
 points lie in the strip, at two leaf buffers of the ``clk`` tree that stand side by side.
 The strip's rails reach the M7 straps through via stacks that block routing tracks, so
 the strip keeps the stacks of every other strap, staggered from rail to rail, and those of

@@ -504,3 +504,27 @@ leakage.
 
 Once tile-9 had passed, ``signoff run signoff/rfe_top.toml --only levels`` passed (1 of 1
 items). That is no whole run: the top stays unsigned until its whole run passes on this GDS.
+
+Drop at peak load and at each placement, top-32
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The peak-load gate-level run of top-32 ended after 3 h 37 min (``make power-check ir-check``
+with the arguments above). The peak run draws 144.0 mW of standard-cell power (the top
+34.9 mW, each tile 13.6 mW), where sign-off's workload drew 74.0 mW. ``scripts/ir_check.py``
+then read::
+
+    placement  rail   top mV  tile mV   sum mV   sum % at 1.25x %
+    u_tile6    VDD      6.88     2.47     9.35  1.336%     1.670%
+    u_tile7    VDD      6.89     2.47     9.36  1.337%     1.671%
+    top        VDD     17.72        -    17.72  2.531%     3.164%
+    u_tile0    VSS      4.57     2.40     6.97  0.995%     1.244%
+    top        VSS     16.67        -    16.67  2.381%     2.976%
+    NOTE top VSS: 2.381% is over the top's budget of 1.8%
+    FAIL top VDD: 2.531% at peak-load power, limit 2.4%
+    IR CHECK FAIL
+
+Every tile placement holds (1.34% at most against 2.4%, the tile's own share 0.35%), but the
+top's own worst points, a leaf buffer of the ``clk`` tree at (255.2, 253.0) um on VDD and one
+at (64.0, 214.4) um on VSS, are over the top's 1.8% share at this power. The strip's rails
+carry almost twice the current of sign-off's workload there; more of their stacks to M7 are
+needed, and this stays open (``signoff/pending``, ``top_drop_peak_load``).

@@ -37,7 +37,7 @@ commit 4f50f7d (its sign-off run used the pending list as later committed).
 | Top channels | at most 12 um | widest 11.18 um | top-32 |
 | Outline | 3:2 | 414.72 x 276.48 um | top-32 |
 | SLVT share | at most 32% of cells at each level | tile 12.0%, top 15.3% of its cells, routed | tile-8, top-32 |
-| Static IR drop | 3% per rail at 1.25 x peak power (0.6% tile, 1.8% top) | tile 0.145%, top 1.24% on VDD and 1.73% on VSS (sign-off) | tile-8, top-32 |
+| Static IR drop | 3% per rail at 1.25 x peak power (0.6% tile, 1.8% top) | sign-off at its workload: tile 0.145%, top 1.24% on VDD and 1.73% on VSS; the project's check at the peak run's 144 mW: every tile placement 1.34% at most, but the top's own worst point 2.53% on VDD and 2.38% on VSS, fails | tile-8, top-32 |
 | Idle power | at most 15% of the sustained workload's | 4.115 mW idle against 117.8 mW sustained, 3.5% (the project's check, gate-level runs of the routed netlists, 100% of cells annotated) | tile-8, top-32 |
 | Peak-load power | for the drop analysis | tile 6.96 mW, top 74.03 mW with its tiles (sign-off) | tile-8, top-32 |
 | Port register skew | within 5% of the period of the mean arrival | tile passes; top 36.7 ps at most (limit 45.5 ps) | tile-8, top-32 |
@@ -104,9 +104,9 @@ results to live elsewhere.
   See [runs/top_route.rst](runs/top_route.rst).
 - The strip's crossings are 64.2% of its tracks at the centre cut, against 60%.
 - The routed tile fills 61.1% of its core against the 58% target.
-- The drop at each tile placement from the project's own check (`make ir-check`) waits on
-  its peak-load gate-level run of top-32, which had not ended when this was written; the
-  one of top-28 was stopped by the machine's memory limit after 70 minutes.
+- The project's drop check (`make ir-check`) at the peak run's power (144.0 mW, against the
+  74.0 mW of sign-off's workload) fails at the top: 2.53% on VDD and 2.38% on VSS in the
+  strip, over the 1.8% share; each tile placement sums to 1.34% at most and passes.
 - The top's LEF and Liberty views (`make top-abstract`) are written, but no check of the
   project reads them back.
 - Sign-off's figures of the top name the runs in [runs/top_route.rst](runs/top_route.rst);
