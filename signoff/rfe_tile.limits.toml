@@ -3,8 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# Cell ceiling, twice the planned 26,000
-cells = 52000
+# Planned size, 26,000 cells, of which sign-off allows 1.5 times
+cells = 26000
 
 [timing]
 # Longest bound on an asynchronous input (the reset into its synchronizer)
@@ -41,3 +41,8 @@ top_supply_layer = "M6"
 [power]
 # Peak load: one-block triangles back to back while every tile fetches each cycle
 workload = "test=peak"
+
+# Outline at RTL freeze: the tile sized at 58% utilization, 89.91 um square
+[[goal]]
+figure = "die_area_um2"
+max = 8100.0

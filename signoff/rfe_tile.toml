@@ -71,3 +71,9 @@ reason = "Scan flops are swapped in and the six chains stitched in layout. The p
 what = "unread_input"
 names = ["rec_data[137]", "rec_data[138]", "rec_data[139]", "rec_data[140]", "rec_data[141]", "rec_data[142]", "rec_data[143]"]
 reason = "The reserved bits of the record are ignored by the block, as the interface states."
+
+# Power over the peak run's steady window, in which every tile requests in
+# every cycle, rather than over the whole run with its reset and ramp
+[power]
+from_ns = "peak_window_from_ns"
+to_ns = "peak_window_to_ns"

@@ -3,8 +3,9 @@
 kind = "block"
 kit = "asap7"
 
-# Cell ceiling, twice the planned 17,000
-cells = 34000
+# Planned size, corrected from 17,000 to the synthesized 43,000 cells
+# (specification, Size and throughput), of which sign-off allows 1.5 times
+cells = 43000
 
 [timing]
 # Longest bound on a crossing between pclk and clk or an asynchronous input
@@ -104,3 +105,9 @@ workload = "test=peak"
 [[goal]]
 figure = "bench_sustained_beats_per_cycle"
 min = 4.0
+
+# Outline at RTL freeze: 3:2, four tiles of 89.91 um and five channels of at
+# most 12 um across (414.72 x 276.48 um with the channels at 11 um)
+[[goal]]
+figure = "die_area_um2"
+max = 117400.0

@@ -727,7 +727,7 @@ module rfe_tb;
   endtask
 
   // Let the streams start, then keep a steady window
-  task automatic steady_window(input int skip, input int length);
+  task automatic steady_window(input string name, input int skip, input int length);
     wait_first_request();
     while (cycle < first_request_cycle + skip) begin
       next_cycle();
@@ -736,8 +736,10 @@ module rfe_tb;
     window_beats = 0;
     window_misses = 0;
     window = 1;
+    $display("FIGURE %s_window_from_ns %0.3f", name, $realtime);
     repeat (length) next_cycle();
     window = 0;
+    $display("FIGURE %s_window_to_ns %0.3f", name, $realtime);
     if (window_misses != 0) begin
       fail($sformatf("steady window missed %0d times in %0d cycles", window_misses, window_cycles));
     end
@@ -753,7 +755,7 @@ module rfe_tb;
     stim.peak_stream(count, 4);
     latency_check = 1;
     window_fetch_tiles = 8'hFF;
-    steady_window(64, count - 128);
+    steady_window("peak", 64, count - 128);
     window_fetch_tiles = '0;
     drain(4000, "peak");
   endtask
@@ -777,7 +779,7 @@ module rfe_tb;
     commit_config(rfe_geometry::default_map(), 6);
     stim.sustained_stream(30, 12);
     latency_check = 1;
-    steady_window(200, 2000);
+    steady_window("sustained", 200, 2000);
     figure = real'(window_beats) / real'(window_cycles);
     $display("FIGURE sustained_beats_per_cycle %0.2f", figure);
     if (figure < 4.0) begin
@@ -1066,7 +1068,7 @@ module rfe_tb;
     window_blk_tiles = 8'b0000_1000;
     window_attr_tiles = 8'b0000_1000;
     window_fetch_tiles = 8'b0000_1000;
-    steady_window(16, 200);
+    steady_window("one_tile_stream", 16, 200);
     window_rec_clusters = '0;
     window_blk_tiles = '0;
     window_attr_tiles = '0;
@@ -1079,7 +1081,7 @@ module rfe_tb;
     first_request_cycle = -1;
     window_fetch_tiles = 8'b0100_0000;
     window_attr_tiles = 8'b0100_0000;
-    steady_window(8, 40 * 8 - 24);
+    steady_window("one_tile_fetch", 8, 40 * 8 - 24);
     window_fetch_tiles = '0;
     window_attr_tiles = '0;
     drain(1000, "one tile fetching alone");
