@@ -61,7 +61,8 @@
       "+test=apb_reset",
       "+test=order",
       "+test=wake",
-      "+test=release"
+      "+test=release",
+      "+test=walk_rate"
     ]
   },
   "spec": "doc/spec.rst",

@@ -899,10 +899,52 @@ core reset. Each run is selected by a plusarg (``+test=NAME``).
        (six triangles taken and two releases until the link moves), and a record's done pulse
        swept across the take of its batch's end over link gaps of 0 to 30 cycles.
      - passes
+   * - ``walk_rate``
+     - Sixteen walks into each tile in turn, under a map that gives screen-tile row y to tile
+       y mod 8: one-block, culled and empty triangles, and slivers whose record box cuts out
+       up to 21 x 11 blocks that they miss, some reaching into the next tile's rows and one
+       trimmed by setup. The cycles between two triangles' last records must equal the
+       walker rate below.
+     - passes
 
 The release check in every run fails a release that comes before the bank model has returned
 every beat of every record of the batch, to every tile that took it, or that comes twice or
 out of order.
+
+Walker rate
+-----------
+
+A walk costs one cycle for each group of up to ``EVALUATORS`` blocks of a row that lie in one
+owned screen tile, counted from the row's first block and from the first block of each later
+screen tile, and one cycle for each screen tile of a row that the tile does not own. A culled
+triangle or an empty box costs one cycle. The next triangle's walk starts in the cycle after
+the last one, except after a walk whose last cycle skips an unowned screen tile of more than
+``EVALUATORS`` blocks, which costs one cycle more.
+
+The ``walk_rate`` run checks this for every triangle after the first of each tile's stream.
+Each triangle leaves exactly one record, either its one covered block or an empty record,
+and the walker never waits for setup, so the cycles between two last records equal the later
+walk's cycles. The slivers run just outside their box, so the tile tests every block of it and
+finds none covered. The other tiles that take a record walk it faster than the tile under
+test. The run prints the owned blocks visited per walker cycle (2.37 with three evaluators).
+
+Idle clock of a tile
+--------------------
+
+No port of ``rfe_top`` shows whether an idle tile's root clock gate is closed. A tile
+register that loads while the tile is idle either loads a value that it already holds or
+loads data that no output reads before the next record replaces it. The top holds an idle
+tile's response data at zero, so even the attribute link's output register, which the bypass
+feeds from ``frsp_data``, keeps its value.
+
+The tile therefore has a testbench of its own, ``rfe_tile_tb``, which drives ``rfe_tile``
+alone and which sign-off runs as an extra bench of the tile. Its one run, ``idle_gate``, lets
+the tile go idle after reset and after one triangle with two beats, then changes
+``rec_data``, ``rec_cluster``, ``frsp_entry`` and ``frsp_data`` in every cycle for 64 cycles
+with their valids low. Every output must hold. A tile whose clock still runs passes
+``frsp_data`` through the bypass into the attribute link's output register. Link data carries
+no meaning while its valid is low, but it must not toggle in an idle tile, because that
+activity is idle power.
 
 The counterexamples of the protocol model become these cases:
 
@@ -977,15 +1019,22 @@ Mutants
 
 Sign-off draws mutants from the RTL and runs the bench on each. The last run caught 28 of 30
 mutants over all modules and 19 of 20 in control logic, against bars of 26 and 14. Three
-mutants survive, and none of them changes a specified output:
+mutants survive, and none of them changes an output of ``rfe_top``:
 
 - Holding a tile's queue-occupied flag high, or its root gate enable high, only keeps the
-  tile's clock open when idle. Every valid, ready and control output stays the same. Only the
-  data of an empty link output register can then follow its input, and the interface leaves
-  link data unspecified while valid is low.
+  tile's clock open when idle, which the top's ports do not show (see Idle clock of a tile).
+  The tile's ``idle_gate`` run fails on both, but it drives the tile alone, so only the tile's
+  own draw can use it.
 - Clearing the count of a request FIFO in the fetch crossbar every cycle changes only that
-  FIFO's term of the crossbar's busy flag, which the arbiter's count of the same FIFO already
-  holds high.
+  FIFO's term of the crossbar's busy flag. The arbiter keeps a count of the same FIFO with the
+  same push, pop, clock and reset, so the two counts are equal in every cycle and the
+  arbiter's term already holds the flag high. A scratch copy of the RTL with an assertion of
+  that equality passed every run. No test at the ports can tell this mutant apart.
+
+The tile's last run left three survivors in the walker's prediction of a walk's last cycle:
+the culled or empty flag, and the width test and the column compare of a last screen tile of
+at most ``EVALUATORS`` blocks, each stuck so that the next walk started a cycle late. The
+``walk_rate`` run was added for them and fails on each in a scratch copy of the RTL.
 
 Three checks were added for survivors of an earlier draw: the exact latency of a tile's oldest
 beat when the attribute output register is free, ``pready`` low during an APB reset, and a core reset swept over five points of a burst that fills every

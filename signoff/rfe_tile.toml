@@ -47,6 +47,12 @@ sdc = ["constraints/rfe_tile_func.sdc"]
 name = "shift"
 sdc = ["constraints/rfe_tile_shift.sdc"]
 
+# The tile alone, whose idle clock no port of the top shows
+[[extra_bench]]
+top = "rfe_tile_tb"
+files = ["tb/cells/ICGx1_ASAP7_75t_R.sv", "tb/rfe_tile_tb.sv"]
+plusargs = ["+test=idle_gate"]
+
 # Crossings
 [[crossing]]
 scheme = "reset"

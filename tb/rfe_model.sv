@@ -9,6 +9,9 @@ package rfe_model_pkg;
   localparam int BANK_LATENCY = 2;
   localparam int DEFAULT_BEATS = 6;
 
+  // Blocks tested per walker cycle, the tile's sizing parameter
+  localparam int EVALUATORS = 3;
+
   typedef logic [143:0] record_t;
   typedef logic [95:0] block_t;
   typedef logic [191:0] map_t;
@@ -202,34 +205,13 @@ package rfe_model_pkg;
       return value;
     endfunction
 
-    // Block walk of one triangle in one tile
-    static function void walk(input record_t record, input logic [63:0] mask, input int seq,
-                              input int beats, input int cluster, inout block_t blocks[$]);
-      edges_t edges;
-      int bx0;
-      int bx1;
-      int by0;
-      int by1;
-      int found;
-      int slot;
-      bit eob;
+    // Block box of a triangle, clipped to the record's box
+    static function void block_box(input record_t record, output int bx0, output int bx1, output int by0,
+                                   output int by1);
       longint xmin;
       longint xmax;
       longint ymin;
       longint ymax;
-
-      edges = setup(record);
-      slot = record_slot(record);
-      eob = record_eob(record);
-      found = 0;
-
-      // Cull zero-area triangles
-      if (edges.culled) begin
-        blocks.push_back(make_block(seq, 0, 3'b000, 1'b0, eob, 1'b1, 1'b1, beats, cluster, 0, 0, slot));
-        return;
-      end
-
-      // Find the block box and clip it to the record's box
       xmin = longint'(vertex_x(record, 0));
       xmax = xmin;
       ymin = longint'(vertex_y(record, 0));
@@ -248,8 +230,108 @@ package rfe_model_pkg;
       if (bx1 > 8 * int'(record[113:108]) + 7) bx1 = 8 * int'(record[113:108]) + 7;
       if (by0 < 8 * int'(record[107:102])) by0 = 8 * int'(record[107:102]);
       if (by1 > 8 * int'(record[119:114]) + 7) by1 = 8 * int'(record[119:114]) + 7;
+    endfunction
+
+    static function bit block_owned(input logic [63:0] mask, input int bx, input int by);
+      return mask[((by >> 3) % 8) * 8 + ((bx >> 3) % 8)];
+    endfunction
+
+    // Walker cycles of one triangle in one tile
+    // late_next is set when the walk ends on a screen tile that the tile does not own and that
+    // holds more than EVALUATORS blocks of the row, which delays the next walk by a cycle.
+    static function int walk_cycles(input record_t record, input logic [63:0] mask, output bit late_next);
+      edges_t edges;
+      int bx0;
+      int bx1;
+      int by0;
+      int by1;
+      int first_x;
+      int last_x;
+      int first_y;
+      int last_y;
+      int cycles;
+      bit owned[4];
+      bit keep_left;
+      bit keep_right;
+      bit top_owned;
+      bit bottom_owned;
+
+      late_next = 0;
+      edges = setup(record);
+      if (edges.culled) begin
+        return 1;
+      end
+      block_box(record, bx0, bx1, by0, by1);
+      if (bx0 > bx1 || by0 > by1) begin
+        return 1;
+      end
+
+      // Trim a box of at most 2 x 2 screen tiles by a column, then a row, of no owned screen tile
+      first_x = bx0;
+      last_x = bx1;
+      first_y = by0;
+      last_y = by1;
+      if ((bx1 >> 3) - (bx0 >> 3) <= 1 && (by1 >> 3) - (by0 >> 3) <= 1) begin
+        owned[0] = block_owned(mask, bx0, by0);
+        owned[1] = block_owned(mask, bx1, by0);
+        owned[2] = block_owned(mask, bx0, by1);
+        owned[3] = block_owned(mask, bx1, by1);
+        keep_left = owned[0] || owned[2] || !(owned[1] || owned[3]);
+        keep_right = owned[1] || owned[3] || !(owned[0] || owned[2]);
+        top_owned = (keep_left && owned[0]) || (keep_right && owned[1]);
+        bottom_owned = (keep_left && owned[2]) || (keep_right && owned[3]);
+        if (!keep_left) first_x = (bx1 >> 3) * 8;
+        if (!keep_right) last_x = (bx0 >> 3) * 8 + 7;
+        if ((by1 >> 3) != (by0 >> 3) && !top_owned && bottom_owned) first_y = (by1 >> 3) * 8;
+        if ((by1 >> 3) != (by0 >> 3) && !bottom_owned && top_owned) last_y = (by0 >> 3) * 8 + 7;
+      end
+
+      // Count groups of blocks in owned screen tiles, and one cycle for each other screen tile
+      cycles = 0;
+      for (int by = first_y; by <= last_y; by++) begin
+        int bx;
+        bx = first_x;
+        while (bx <= last_x) begin
+          int segment_end;
+          segment_end = (bx | 7) < last_x ? (bx | 7) : last_x;
+          if (block_owned(mask, bx, by)) begin
+            cycles += (segment_end - bx + EVALUATORS) / EVALUATORS;
+            late_next = 0;
+          end else begin
+            cycles += 1;
+            late_next = (segment_end - bx + 1 > EVALUATORS);
+          end
+          bx = segment_end + 1;
+        end
+      end
+      return cycles;
+    endfunction
+
+    // Block walk of one triangle in one tile
+    static function void walk(input record_t record, input logic [63:0] mask, input int seq,
+                              input int beats, input int cluster, inout block_t blocks[$]);
+      edges_t edges;
+      int bx0;
+      int bx1;
+      int by0;
+      int by1;
+      int found;
+      int slot;
+      bit eob;
+
+      edges = setup(record);
+      slot = record_slot(record);
+      eob = record_eob(record);
+      found = 0;
+
+      // Cull zero-area triangles
+      if (edges.culled) begin
+        blocks.push_back(make_block(seq, 0, 3'b000, 1'b0, eob, 1'b1, 1'b1, beats, cluster, 0, 0, slot));
+        return;
+      end
 
       // Walk the owned blocks row by row
+      block_box(record, bx0, bx1, by0, by1);
       for (int by = by0; by <= by1; by++) begin
         for (int bx = bx0; bx <= bx1; bx++) begin
           int entry;

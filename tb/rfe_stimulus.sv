@@ -451,6 +451,81 @@ package rfe_stimulus_pkg;
       end
     endfunction
 
+    // Map giving each tile whole rows of screen tiles, row y to tile y mod 8
+    function map_t row_map();
+      map_t map;
+      for (int y = 0; y < 8; y++) begin
+        for (int x = 0; x < 8; x++) begin
+          map[3 * (8 * y + x) +: 3] = 3'(y);
+        end
+      end
+      return map;
+    endfunction
+
+    // Sliver whose record box cuts out blocks (8 sx .. last_x, 8 sy .. last_y) that it misses
+    // The sliver runs along x + y = S, just above and left of the box's first block, and the
+    // box takes its last column and row from the sliver's vertices, so a tile walks every block
+    // of the box, finds none covered and sends one empty record.
+    function record_t clipped_sliver(input int sx, input int sy, input int last_x, input int last_y, input int slot);
+      int sum;
+      int ax;
+      int by;
+      sum = 1024 * (sx + sy) - 128;
+      ax = 128 * last_x + 64;
+      by = 128 * last_y + 64;
+      return rfe_geometry::make_record(ax, sum - ax, sum - by, by, ax, sum - ax - 16, sx, sy, last_x >> 3, last_y >> 3,
+                                       slot, 1'b0);
+    endfunction
+
+    // Walks of every shape into one tile of the row map, one record each out of the tile
+    // The tile owns screen-tile row r and walks from column 4. Three boxes also reach into row
+    // r + 1, whose tile walks them faster, so this tile sets the pace.
+    function void walk_stream(input int tile, input int cluster, output record_t records[$]);
+      int r;
+      int c;
+      int x;
+      int y;
+      r = 8 + tile;
+      c = 4;
+      x = 8 * c;
+      y = 8 * r;
+      records.delete();
+
+      // Walks of one cycle: one block, a short row, a culled triangle, an empty box
+      records.push_back(block_triangle(x + 3, y + 2, pick(0, 65535)));
+      records.push_back(clipped_sliver(c, r, x + 2, y, pick(0, 65535)));
+      records.push_back(rfe_geometry::make_record(1024 * c + 100, 1024 * r + 100, 1024 * c + 300, 1024 * r + 300,
+                                                  1024 * c + 500, 1024 * r + 500, c, r, c + 2, r, pick(0, 65535),
+                                                  1'b0));
+      records.push_back(block_triangle(x + 5, y + 6, pick(0, 65535)));
+      records.push_back(rfe_geometry::make_record(1024 * c + 200, 1024 * r - 300, 1024 * c + 600, 1024 * r - 280,
+                                                  1024 * c + 300, 1024 * r - 150, c, r, c + 1, r, pick(0, 65535),
+                                                  1'b0));
+      records.push_back(block_triangle(x + 1, y + 7, pick(0, 65535)));
+
+      // Longer walks: rows of one group, a short last screen tile, several groups and rows
+      records.push_back(clipped_sliver(c, r, x + 1, y + 5, pick(0, 65535)));
+      records.push_back(clipped_sliver(c, r, x + 9, y, pick(0, 65535)));
+      records.push_back(clipped_sliver(c, r, x + 18, y + 3, pick(0, 65535)));
+      records.push_back(clipped_sliver(c, r, x + 7, y + 2, pick(0, 65535)));
+
+      // Walks that end in the next tile's rows, on a wide and then a narrow screen tile,
+      // each followed by a walk of one cycle
+      records.push_back(clipped_sliver(c, r, x + 20, y + 10, pick(0, 65535)));
+      records.push_back(block_triangle(x + 4, y + 4, pick(0, 65535)));
+      records.push_back(clipped_sliver(c, r, x + 17, y + 9, pick(0, 65535)));
+      records.push_back(rfe_geometry::make_record(1024 * c + 640, 1024 * r + 40, 1024 * c + 880, 1024 * r + 280,
+                                                  1024 * c + 1120, 1024 * r + 520, c, r, c + 3, r, pick(0, 65535),
+                                                  1'b0));
+
+      // Box of 2 x 2 screen tiles, which setup trims to this tile's row
+      records.push_back(clipped_sliver(c, r, x + 10, y + 12, pick(0, 65535)));
+      records.push_back(block_triangle(x + 6, y + 1, pick(0, 65535)));
+
+      add_batch(cluster, records);
+      close_round();
+    endfunction
+
     // Triangles with no block in some destination, culled ones and ones at the screen edge
     function void empty_cases();
       record_t records[$];

@@ -164,6 +164,8 @@ module rfe_tb;
   logic [7:0] last_attr_ready;
   logic [767:0] last_blk_data;
   logic [511:0] last_attr_data;
+  logic [7:0] walk_tiles;
+  longint walk_ends[TILES][$];
 
   // Configurations used by the runs
   map_t map_a;
@@ -334,6 +336,9 @@ module rfe_tb;
         blocks_delivered++;
         if (blk_data[t * 96 + 54]) begin
           triangles_sent[t]++;
+          if (walk_tiles[t]) begin
+            walk_ends[t].push_back(cycle);
+          end
         end
       end
       if (window && window_blk_tiles[t] && !(blk_valid[t] && blk_ready[t])) begin
@@ -1087,6 +1092,86 @@ module rfe_tb;
     drain(1000, "one tile fetching alone");
   endtask
 
+  // Walker rate on walks of every shape, one tile at a time
+  // Each triangle of the stream leaves exactly one record, marked last, so the cycles between
+  // two such records are the later walk's cycles, once the walker never waits for setup.
+  task automatic run_walk_rate();
+    map_t map;
+    longint blocks;
+    longint cycles;
+    map = stim.row_map();
+    commit_config(map, 1);
+    blocks = 0;
+    cycles = 0;
+    for (int t = 0; t < TILES; t++) begin
+      record_t records[$];
+      int expected[$];
+      bit late[$];
+      logic [63:0] mask;
+      int misses;
+
+      // Work out each walk from the specification's rate
+      mask = rfe_geometry::tile_mask(map, t);
+      stim.walk_stream(t, 0, records);
+      foreach (records[i]) begin
+        bit late_next;
+        expected.push_back(rfe_geometry::walk_cycles(records[i], mask, late_next));
+        late.push_back(late_next);
+      end
+
+      walk_ends[t].delete();
+      walk_tiles = 8'(1 << t);
+      drain(4000, $sformatf("walks into tile %0d", t));
+      walk_tiles = '0;
+
+      // Compare the spacing of the records with the walks, from the second triangle on
+      if (walk_ends[t].size() != records.size()) begin
+        fail($sformatf("tile %0d ended %0d triangles, expected %0d", t, walk_ends[t].size(), records.size()));
+        continue;
+      end
+      misses = 0;
+      for (int i = 1; i < records.size(); i++) begin
+        longint seen;
+        int due;
+        seen = walk_ends[t][i] - walk_ends[t][i - 1];
+        due = expected[i] + int'(late[i - 1]);
+        if (seen != longint'(due)) begin
+          misses++;
+          fail($sformatf("tile %0d triangle %0d: walk ended %0d cycles after the one before, expected %0d", t, i,
+                         seen, due));
+        end
+        cycles += seen;
+      end
+      for (int i = 1; i < records.size(); i++) begin
+        blocks += longint'(owned_blocks(records[i], mask));
+      end
+      $display("walk rate: tile %0d, %0d triangles over %0d cycles, %0d off", t, records.size(),
+               walk_ends[t][$] - walk_ends[t][0], misses);
+    end
+    $display("walk rate: %0d owned blocks visited in %0d walker cycles, %0.2f per cycle with %0d evaluators",
+             blocks, cycles, real'(blocks) / real'(cycles), EVALUATORS);
+  endtask
+
+  // Owned blocks of a triangle's clipped box, for the printed rate
+  function automatic int owned_blocks(input record_t record, input logic [63:0] mask);
+    int bx0;
+    int bx1;
+    int by0;
+    int by1;
+    int count;
+    edges_t edges;
+    edges = rfe_geometry::setup(record);
+    if (edges.culled) return 0;
+    rfe_geometry::block_box(record, bx0, bx1, by0, by1);
+    count = 0;
+    for (int by = by0; by <= by1; by++) begin
+      for (int bx = bx0; bx <= bx1; bx++) begin
+        if (rfe_geometry::block_owned(mask, bx, by)) count++;
+      end
+    end
+    return count;
+  endfunction
+
   // Release pulses so far over all clusters
   function automatic int releases();
     int count;
@@ -1222,6 +1307,7 @@ module rfe_tb;
     window_blk_tiles = '0;
     window_attr_tiles = '0;
     window_rec_clusters = '0;
+    walk_tiles = '0;
     latency_check = 0;
     expect_quiet = 0;
     first_request_cycle = -1;
@@ -1253,6 +1339,7 @@ module rfe_tb;
       "order": run_order();
       "wake": run_wake();
       "release": run_release();
+      "walk_rate": run_walk_rate();
       default: fail({"unknown test ", test});
     endcase
 
