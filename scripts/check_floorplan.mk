@@ -19,9 +19,10 @@ check-floorplan-top:
 	LEVEL=top DEF_FILE=$(TOP_PLACED_DEF) FLOW_CONFIG=flow/rfe_top/config.mk TILE_LEF=$(TILE_ABSTRACT_LEF) \
 	  $(FLOORPLAN_CHECK)
 
-# Hold the routed tile to the same targets
+# Hold the routed tile to the same targets, its utilization judged as placed
 check-floorplan-tile-final:
-	LEVEL=tile DEF_FILE=$(TILE_FINAL_DEF) FLOW_CONFIG=flow/rfe_tile/config.mk $(FLOORPLAN_CHECK)
+	LEVEL=tile CHECKS=utilization DEF_FILE=$(TILE_PLACED_DEF) FLOW_CONFIG=flow/rfe_tile/config.mk $(FLOORPLAN_CHECK)
+	UTILIZATION_ROUTED=1 LEVEL=tile DEF_FILE=$(TILE_FINAL_DEF) FLOW_CONFIG=flow/rfe_tile/config.mk $(FLOORPLAN_CHECK)
 
 # Hold the routed top to the same targets
 check-floorplan-top-final:

@@ -168,7 +168,9 @@ if { "settings" in $checks } {
 }
 
 # Check the tile utilization
-# Placed cells and taps over the core, fill and decap left out.
+# Placed cells and taps over the core, fill and decap left out. The floorplan
+# sizes the placed tile, so a routed tile's figure, with its clock tree and hold
+# buffers, is reported beside it and not judged (UTILIZATION_ROUTED).
 if { "utilization" in $checks && $level eq "tile" } {
   set area 0.0
   foreach inst $cells {
@@ -179,7 +181,9 @@ if { "utilization" in $checks && $level eq "tile" } {
   set utilization [expr { 100.0 * $area / $core_area }]
   set text [format "%.1f%% of a %.1f x %.1f um core, target %.0f%% +/- %.0f" $utilization \
     [microns [$core dx]] [microns [$core dy]] $utilization_target $utilization_tolerance]
-  if { abs($utilization - $utilization_target) <= $utilization_tolerance } {
+  if { [info exists ::env(UTILIZATION_ROUTED)] } {
+    info_line utilization "$text, routed (the target holds for the placed tile)"
+  } elseif { abs($utilization - $utilization_target) <= $utilization_tolerance } {
     pass utilization $text
   } else {
     fail utilization $text
