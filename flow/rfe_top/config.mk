@@ -72,13 +72,18 @@ export TOP_TILE_HALO = 2
 # VDD and VSS bumps sit on a 50 um grid from (25, 25) um and alternate by
 # column. The landing pad is the package's 16 um square.
 export PDN_TCL = $(TOP_SCRIPTS)/top_pdn.tcl
-# The strip keeps the rail stacks of one M7 strap in two of each net, and
-# those of each net's first and last strap, so that the stacks leave its M4
-# and M6 tracks free (run top-23). One in four routed, but its rails dropped
-# up to 2.9% of the supply between their stacks and at the die's edges (run
-# top-30), against 1.8%.
+# The strip's rails of each net are tied together by an M3 strap beside each
+# M7 strap, 0.33 um east of its centre and clear of the stacks' M3 pads, and
+# keep the stacks up to M7 at one strap in four of each rail, staggered from
+# rail to rail, and at each net's first and last strap. With stacks at one
+# strap in two and no M3 straps (run top-32), sign-off read 2.16% of drop on
+# VDD and 2.02% on VSS at peak-load power, and global routing overflowed by
+# 409 tracks. An M3 strap centred under the M7 strap broke the rule that M3
+# shapes be rectangles wherever a stack's pad met it (run top-33).
 export POST_PDN_TCL = $(TOP_SCRIPTS)/top_pdn_post.tcl
-export TOP_STRIP_VIA_STEP = 2
+export TOP_STRIP_M3_WIDTH = 0.09
+export TOP_STRIP_M3_OFFSET = 0.33
+export TOP_STRIP_VIA_STEP = 4
 
 # Scan flops
 # The top's flops are swapped to their scan twins after the floorplan, as the tile's are,

@@ -26,6 +26,14 @@ set m7_pitch 10.8
 add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing [expr { $m7_pitch / 2 - $m7_width }] \
   -pitch $m7_pitch -offset 2.7 -extend_to_boundary
 
+# Tie the rails of each net together on M3 beside each M7 strap
+# The strap stands just east of the M7 strap's stacks, clear of their M3 pads,
+# so that every rail's via onto it lies a few tens of nanometres from a stack.
+set m3_width $::env(TOP_STRIP_M3_WIDTH)
+set m3_offset $::env(TOP_STRIP_M3_OFFSET)
+add_pdn_stripe -grid top -layer M3 -width $m3_width -spacing [expr { $m7_pitch / 2 - $m3_width }] \
+  -pitch $m7_pitch -offset [expr { 2.7 + $m7_width / 2 + $m3_offset - $m3_width / 2 }]
+
 # Lay M8 straps across the die, VDD and VSS alternating
 # Wide M8 and M9 need 1 um of spacing, kept here with a margin.
 set wide_width 1.6
@@ -54,6 +62,7 @@ foreach net {VDD VSS} first_column [list $origin_x [expr { $origin_x + $::env(TO
 # Cuts above M6 take the pitch that the deck's via spacing needs, wider than
 # the generator's own arrays.
 add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M3}
 add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
