@@ -14,7 +14,7 @@ include scripts/power.mk
 SIGNOFF ?= signoff
 SIGNOFF_OUT ?= build/signoff_ci
 
-.PHONY: help test early early-tile early-top ci signoff handoff
+.PHONY: help test early early-tile early-top ci signoff signoff-dry handoff handoff-views handoff-check
 
 help:
 	@echo "make test            bench of the top on the RTL, as sign-off runs it (lock, design, bench, mutants)"
@@ -26,9 +26,13 @@ help:
 	@echo "make early           sign-off's early checks of both levels"
 	@echo "make model           Murphi models of the record distribution (outside CI)"
 	@echo "make ci              everything that CI runs"
-	@echo "make signoff         every level to GDS and the whole sign-off run"
+	@echo "make signoff         both levels from an empty build folder to GDS, their sign-off runs and the project's checks"
+	@echo "make signoff-dry     the steps of make signoff listed, none run"
 	@echo "make handoff         GDS, netlist, SPEF, SDC, LEF and Liberty of both levels in build/handoff"
+	@echo "make handoff-views   the same views gathered from the builds as they stand, building nothing"
+	@echo "make handoff-check   the views read back: pins against the netlists, the top timed from the tile's views"
 	@echo "make top-abstract    top: LEF and a Liberty view for each corner, for chip integration"
+	@echo "make ir-maps         drop maps of each rail at both levels and the drop at each placement"
 
 # Bench, mutants and the sign-off configuration
 test:
@@ -45,18 +49,75 @@ early: early-tile early-top
 
 ci: test tile-ci test-floorplan-check check-floorplan-tile early
 
-# Both levels to GDS, then the whole sign-off run of each, the tile first
-signoff: tile-final tile-abstract top-final
-	$(SIGNOFF) run signoff/rfe_tile.toml
-	$(SIGNOFF) run signoff/rfe_top.toml
+# Both levels from an empty build folder to GDS, sign-off of each and the project's own checks
+# The script runs independent steps side by side, logs each in build/signoff_all and ends
+# with one verdict line. Its recipe must not name make's own variable, or make -n would
+# start it.
+signoff:
+	SIGNOFF="$(SIGNOFF)" scripts/signoff_all.sh
+
+# List the steps of make signoff without running them
+signoff-dry:
+	SIGNOFF_ALL_DRY=1 SIGNOFF="$(SIGNOFF)" scripts/signoff_all.sh
 
 # Hand-off views of both levels for chip integration
 HANDOFF ?= build/handoff
+HANDOFF_TILE_SIGNOFF ?= build/signoff/rfe_tile
+HANDOFF_TOP_SIGNOFF ?= build/signoff/rfe_top
 
 handoff: tile-final tile-abstract top-final top-abstract
-	mkdir -p $(HANDOFF)/rfe_tile $(HANDOFF)/rfe_top
-	cp $(TILE_RESULTS)/6_final.gds $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef \
-	  $(TILE_RESULTS)/6_final.sdc $(TILE_VIEWS) $(HANDOFF)/rfe_tile/
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef \
-	  $(TOP_RESULTS)/6_final.sdc $(TOP_VIEWS) $(HANDOFF)/rfe_top/
-	ls -l $(HANDOFF)/rfe_tile $(HANDOFF)/rfe_top
+	$(MAKE) --no-print-directory handoff-views
+
+# Gather the views of the builds as they stand
+# This target builds nothing, so a finished build can be handed off without
+# its layout stages being judged again.
+handoff-views:
+	python3 scripts/handoff_views.py --level rfe_tile --out $(HANDOFF)/rfe_tile \
+	  --gds $(TILE_RESULTS)/6_final.gds --netlist $(TILE_RESULTS)/6_final.v --lef $(TILE_ABSTRACT)/rfe_tile.lef \
+	  --lib $(foreach corner,slow typical fast,$(corner)=$(TILE_ABSTRACT)/rfe_tile_$(corner).lib) \
+	  --sdc func=constraints/rfe_tile_func.sdc shift=constraints/rfe_tile_shift.sdc \
+	  --def $(TILE_DEF)/6_final.def --signoff $(HANDOFF_TILE_SIGNOFF) --flow-spef $(TILE_RESULTS)/6_final.spef
+	python3 scripts/handoff_views.py --level rfe_top --out $(HANDOFF)/rfe_top \
+	  --gds $(TOP_RESULTS)/6_final.gds --netlist $(TOP_RESULTS)/6_final.v --lef $(TOP_VIEW_DIR)/rfe_top.lef \
+	  --lib $(foreach corner,slow typical fast,$(corner)=$(TOP_VIEW_DIR)/rfe_top_$(corner).lib) \
+	  --sdc func=constraints/rfe_top_func.sdc shift=constraints/rfe_top_shift.sdc \
+	  --def $(TOP_DEF)/6_final.def --signoff $(HANDOFF_TOP_SIGNOFF) --flow-spef $(TOP_RESULTS)/6_final.spef
+
+# Read the hand-off views back
+# The check reads only the gathered files and flat timing's reports, so it
+# never starts a build. Each step runs in a session of its own.
+HANDOFF_CHECK ?= build/handoff_check
+HANDOFF_FLAT ?= $(FLAT_BUILD)
+HANDOFF_SLACK_MARGIN ?= 10
+HANDOFF_THREADS ?= 4
+HANDOFF_ENV = $(HANDOFF_CHECK)/flow.env
+
+$(HANDOFF_ENV): flow/rfe_tile/config.mk
+	mkdir -p $(@D)
+	$(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/rfe_tile/config.mk) \
+	  print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS print-WC_NLDM_LIB_FILES print-BC_NLDM_LIB_FILES \
+	  | sed -n "s/^\([A-Z_0-9]*\): *\(.*\)$$/export \1='\2'/p" > $@.new
+	grep -q "^export WC_NLDM_LIB_FILES='.*lib" $@.new && grep -q "^export TECH_LEF='.*lef" $@.new
+	mv $@.new $@
+
+# Arguments: step, level, tool, more settings, suffix of the log
+handoff_step = echo "handoff-check: $(1) of $(2)"; . $(HANDOFF_ENV) && \
+  HANDOFF_STEP=$(1) HANDOFF_LEVEL=$(2) HANDOFF_VIEWS=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_CHECK) \
+  HANDOFF_TILE_VIEWS=$(HANDOFF)/rfe_tile HANDOFF_FLAT=$(HANDOFF_FLAT) HANDOFF_SLACK_MARGIN=$(HANDOFF_SLACK_MARGIN) $(4) \
+  $(3) -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff_check.tcl > $(HANDOFF_CHECK)/$(2)_$(1)$(5).log 2>&1; \
+  code=$$?; grep -E '^(PASS|FAIL|  )' $(HANDOFF_CHECK)/$(2)_$(1)$(5).log; \
+  [ $$code -eq 0 ] || { status=1; echo "FAIL $(1) of $(2): exit $$code, see $(HANDOFF_CHECK)/$(2)_$(1)$(5).log"; }
+
+handoff-check: $(HANDOFF_ENV)
+	@for level in rfe_tile rfe_top; do test -s $(HANDOFF)/$$level/MANIFEST.tsv \
+	  || { echo "FAIL handoff-check: no hand-off views in $(HANDOFF)/$$level (make handoff-views)"; exit 1; }; done
+	rm -f $(HANDOFF_CHECK)/*.rpt $(HANDOFF_CHECK)/*.ports
+	@status=0; \
+	$(call handoff_step,netlist,rfe_tile,openroad,HANDOFF_LIB_FILES="$$WC_NLDM_LIB_FILES"); \
+	$(call handoff_step,view,rfe_tile,openroad); \
+	$(call handoff_step,netlist,rfe_top,openroad,HANDOFF_LIB_FILES="$$WC_NLDM_LIB_FILES"); \
+	$(call handoff_step,view,rfe_top,openroad); \
+	$(call handoff_step,timing,rfe_top,sta,HANDOFF_CORNER=slow HANDOFF_LIB_FILES="$$WC_NLDM_LIB_FILES",_slow); \
+	$(call handoff_step,timing,rfe_top,sta,HANDOFF_CORNER=fast HANDOFF_LIB_FILES="$$BC_NLDM_LIB_FILES",_fast); \
+	if [ $$status -eq 0 ]; then echo "HANDOFF CHECK PASS"; else echo "HANDOFF CHECK FAIL"; fi; \
+	exit $$status

@@ -15,8 +15,8 @@ PWR_TILE_SIGNOFF ?= build/signoff/rfe_tile
 PWR_TOP_SIGNOFF ?= build/signoff/rfe_top
 PWR_TILE_NETLIST ?= $(PWR_TILE_SIGNOFF)/layout/final.v
 PWR_TOP_NETLIST ?= $(PWR_TOP_SIGNOFF)/layout/final.v
-PWR_TILE_SPEF ?= $(PWR_TILE_SIGNOFF)/parasitics/typical.spef
-PWR_TOP_SPEF ?= $(PWR_TOP_SIGNOFF)/parasitics/typical.spef
+PWR_TILE_SPEF ?= $(PWR_TILE_SIGNOFF)/parasitics/TT.spef
+PWR_TOP_SPEF ?= $(PWR_TOP_SIGNOFF)/parasitics/TT.spef
 PWR_TILE_ODB ?= build/rfe_tile/orfs/results/asap7/rfe_tile/base/6_final.odb
 PWR_TOP_ODB ?= build/rfe_top/orfs/results/asap7/rfe_top/base/6_final.odb
 PWR_TILE_SDC ?= constraints/rfe_tile_func.sdc
@@ -29,7 +29,8 @@ PWR_RUNS = idle sustained peak
 PWR_TILES = u_tile0 u_tile1 u_tile2 u_tile3 u_tile4 u_tile5 u_tile6 u_tile7
 
 # Threads of each step
-# A gate-level run of the whole array takes about 7 GB, so run the steps one at a time.
+# A gate-level run of the whole array takes about 2 GB and a few minutes, so the three
+# runs can go side by side (make -j3 power-sim).
 PWR_THREADS ?= 4
 
 PWR_SIM = $(PWR_BUILD)/sim
@@ -43,6 +44,7 @@ ifeq ($(PWR_TOP_NETLIST),rtl)
 PWR_PARTS = $(PWR_TILES)
 PWR_TOP_COUNTED = no
 PWR_SAIF_SCOPES = $(foreach tile,$(PWR_TILES),--scope rfe_tb/dut/$(tile)=rfe_tile)
+PWR_VCD_SCOPES = $(foreach tile,$(PWR_TILES),--scope rfe_tb/dut/$(tile))
 pwr_part_design = rfe_tile
 pwr_part_netlists = $(abspath $(PWR_TILE_NETLIST))
 pwr_part_sdc = $(abspath $(PWR_TILE_SDC))
@@ -54,6 +56,7 @@ PWR_PARTS = top
 PWR_TOP_COUNTED = yes
 PWR_SIM_TOP_NETLIST = $(PWR_SIM)/rfe_top.v
 PWR_SAIF_SCOPES = --scope rfe_tb/dut=rfe_top
+PWR_VCD_SCOPES = --scope rfe_tb/dut $(foreach tile,$(PWR_TILES),--scope rfe_tb/dut/$(tile))
 pwr_part_design = rfe_top
 pwr_part_netlists = $(PWR_SIM)/rfe_top.v $(abspath $(PWR_TILE_NETLIST))
 pwr_part_sdc = $(abspath $(PWR_TOP_SDC))
@@ -62,7 +65,7 @@ pwr_part_spef = =$(abspath $(PWR_TOP_SPEF)) $(foreach tile,$(PWR_TILES),$(tile)=
 pwr_part_prefix =
 endif
 
-.PHONY: pwr-tile-placed power-sim power-check ir-check power test-power-checks
+.PHONY: pwr-tile-placed power-sim power-check ir-check ir-maps power test-power-checks
 .SECONDARY: $(foreach run,$(PWR_RUNS),$(PWR_SIM)/$(run).window $(PWR_SIM)/$(run).saif)
 
 # Netlist and estimated parasitics of the placed tile, for work before routing
@@ -99,15 +102,24 @@ $(PWR_SIM)/%.window: $(PWR_SIM)/gates.f
 	test -s $@ || { echo "FAIL window $*: the run printed no window"; rm -f $@; exit 1; }
 
 # Gate-level run over the window
+# The window bench dumps the nets of the top and of each tile from the window's first edge
+# and ends the run at its last, and the dump is then read into net activity. The
+# simulator's own activity recording slowed to a crawl as it grew, and took 3 h 37 min and
+# 16 GB on the peak run of top-32, where the run with the dump takes about a minute.
 $(PWR_SIM)/%.saif: $(PWR_SIM)/%.window $(PWR_SIM)/cells.v
-	start=$$(cut -d' ' -f1 $<); \
+	rm -f $(PWR_SIM)/$*.vcd
+	start=$$(cut -d' ' -f1 $<); end=$$(cut -d' ' -f2 $<); \
 	  /usr/bin/time -f "$* gate-level run: %e s, %M KB" \
 	  $(SIM_CMD) $(call sim_sources,$(PWR_SIM)/gates.f,rfe_tb rfe_power_window rfe_power_hold,$(PWR_THREADS)) \
-	  $(call sim_netlist,$(PWR_SIM)/cells.v) $(call sim_activity,$(PWR_SIM)/$*.nets.saif,rfe_tb.dut,$$start) \
-	  +test=$* +power_start_ps=$$start > $(PWR_SIM)/$*.gates.log 2>&1; \
+	  $(call sim_netlist,$(PWR_SIM)/cells.v) +test=$* +power_start_ps=$$start +power_vcd=$(PWR_SIM)/$*.vcd \
+	  > $(PWR_SIM)/$*.gates.log 2>&1; \
 	  status=$$?; tail -3 $(PWR_SIM)/$*.gates.log; \
 	  [ $$status -eq 0 ] && ! grep -q '^ERROR' $(PWR_SIM)/$*.gates.log && grep -q '^POWER WINDOW PASS $* ' $(PWR_SIM)/$*.gates.log \
-	  || { echo "FAIL activity $*: see $(PWR_SIM)/$*.gates.log"; exit 1; }
+	  || { echo "FAIL activity $*: see $(PWR_SIM)/$*.gates.log"; exit 1; }; \
+	  /usr/bin/time -f "$* dump read: %e s, %M KB" \
+	  $(PYTHON) scripts/power_vcd.py --vcd $(PWR_SIM)/$*.vcd $(PWR_VCD_SCOPES) --from-ps $$start --to-ps $$end \
+	  --out $(PWR_SIM)/$*.nets.saif || { echo "FAIL activity $*: the dump $(PWR_SIM)/$*.vcd could not be read"; exit 1; }
+	rm -f $(PWR_SIM)/$*.vcd
 	$(PYTHON) scripts/power_saif.py --saif $(PWR_SIM)/$*.nets.saif \
 	  --netlists $(PWR_TILE_NETLIST) $(PWR_SIM_TOP_NETLIST) $(PWR_SAIF_SCOPES) --out $@
 
@@ -237,4 +249,38 @@ test-power-checks: $(PWR_BUILD)/flow.env
 	  $(PYTHON) scripts/ir_check.py --voltages tests/cases/power_idle_good --supply 0.70 --top yes \
 	  --summary $(PWR_TEST)/ir_missing.txt,\
 	  FAIL top VDD: missing voltage file)
+	@printf '%s\n' '$$timescale 1 ps $$end' '$$scope module rfe_tb $$end' '$$scope module dut $$end' \
+	  '$$var wire 1 ! clk $$end' '$$var wire 2 " data [1:0] $$end' '$$upscope $$end' '$$upscope $$end' \
+	  '$$enddefinitions $$end' '#100' '$$dumpvars' '0!' 'b01 "' '$$end' '#150' '1!' '#200' '0!' 'b10 "' '#300' \
+	  > $(PWR_TEST)/dump.vcd
+	@$(call pwr_expect_pass,dump_good,net activity read from a dump of the window,\
+	  $(PYTHON) scripts/power_vcd.py --vcd $(PWR_TEST)/dump.vcd --scope rfe_tb/dut --from-ps 100 --to-ps 300 \
+	  --out $(PWR_TEST)/dump.saif && grep -qF '(clk (T0 150) (T1 50) (TX 0) (TC 2))' $(PWR_TEST)/dump.saif && \
+	  grep -qF '(data\[1\] (T0 100) (T1 100) (TX 0) (TC 1))' $(PWR_TEST)/dump.saif)
+	@$(call pwr_expect_fail,dump_scope,a dump without the scope of a tile,\
+	  $(PYTHON) scripts/power_vcd.py --vcd $(PWR_TEST)/dump.vcd --scope rfe_tb/dut --scope rfe_tb/dut/u_tile0 \
+	  --from-ps 100 --to-ps 300 --out $(PWR_TEST)/dump_scope.saif,\
+	  has no nets in rfe_tb/dut/u_tile0)
+	@$(call pwr_expect_fail,dump_late,a dump that starts after the window,\
+	  $(PYTHON) scripts/power_vcd.py --vcd $(PWR_TEST)/dump.vcd --scope rfe_tb/dut --from-ps 50 --to-ps 300 \
+	  --out $(PWR_TEST)/dump_late.saif,\
+	  the dump starts at 100 ps)
 	@echo "Every power and drop check failed on its bad input, as it should."
+
+# Drop maps of both levels and the table of each placement
+# The defaults are the sign-off runs of both levels. IR_MAPS_CHECK = build/pwr/ir draws the
+# project's own drop check instead, in which each tile copy has an analysis of its own.
+IR_MAPS_OUT ?= build/ir_maps
+IR_MAPS_TOP_RUN ?= $(PWR_TOP_SIGNOFF)
+IR_MAPS_TILE_RUN ?= $(PWR_TILE_SIGNOFF)
+IR_MAPS_CHECK ?=
+IR_MAPS_NAME ?=
+IR_MAPS_TOP_DEF ?= build/rfe_top/def/6_final.def
+IR_MAPS_TILE_LEF ?= build/rfe_tile/abstract/rfe_tile.lef
+
+ir-maps: $(PWR_BUILD)/flow.env
+	. $(PWR_BUILD)/flow.env && $(PYTHON) scripts/ir_maps.py \
+	  $(if $(IR_MAPS_CHECK),--check $(IR_MAPS_CHECK),--signoff $(IR_MAPS_TOP_RUN) $(IR_MAPS_TILE_RUN)) \
+	  $(if $(IR_MAPS_NAME),--name "$(IR_MAPS_NAME)") --supply $$TC_VOLTAGE \
+	  --top-def $(IR_MAPS_TOP_DEF) --tile-lef $(IR_MAPS_TILE_LEF) --bumps $(PWR_BUMPS) \
+	  --config $(PWR_TOP_CONFIG) --out $(IR_MAPS_OUT)

@@ -73,9 +73,19 @@ module rfe_power_window;
         $fatal(1, "POWER window of %s opened at %0d ps, the activity starts at %0d ps", test,
                window_start_ps, expected_start_ps);
       end
+      // Dump only the nets of the top and of each tile, which the power scripts read
+      // The pins of every cell made the dump seven times larger and its reading slower.
       if (dump_file != "") begin
         $dumpfile(dump_file);
-        $dumpvars(0, rfe_tb.dut);
+        $dumpvars(1, rfe_tb.dut);
+        $dumpvars(1, rfe_tb.dut.u_tile0);
+        $dumpvars(1, rfe_tb.dut.u_tile1);
+        $dumpvars(1, rfe_tb.dut.u_tile2);
+        $dumpvars(1, rfe_tb.dut.u_tile3);
+        $dumpvars(1, rfe_tb.dut.u_tile4);
+        $dumpvars(1, rfe_tb.dut.u_tile5);
+        $dumpvars(1, rfe_tb.dut.u_tile6);
+        $dumpvars(1, rfe_tb.dut.u_tile7);
       end
     end else if (in_window && window_cycles == window_length()) begin
       in_window = 0;
