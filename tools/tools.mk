@@ -38,9 +38,6 @@ sim_sources = -f $(1) $(foreach top,$(2),--top $(top)) --threads $(3) --build-th
 # Netlists with the cell models of file $(1), timing off
 sim_netlist = -v $(1) -nospecify
 
-# Switching activity of scope $(2) (dotted) into file $(1), from $(3) ps on
-sim_activity = --activity $(1) --activity-scope $(2) --activity-from $(3)
-
 # Gate-level simulation of a bench and file list, in four states and untimed
 # Arguments: bench module, file list, threads.
 GATE_SIM_CMD = env POPPY=$(POPPY) $(TOOLS_DIR)/gate_sim.sh
