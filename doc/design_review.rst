@@ -328,3 +328,26 @@ run does not yet exist.
        Global routing's overflow rose from 166 to 409 tracks, and detailed routing still
        ends clean.
      - sign-off's ir check of top-31 (1.24% on VDD, 1.73% on VSS) and of top-32
+   * - C17
+     - Sign-off's power check averaged the whole peak run, reset and ramp included, and gave
+       the top 74.0 mW and a tile 6.96 mW, about half of the steady window's 144.0 mW and
+       13.6 mW, so the drop was judged at half of the peak-load power that its limits
+       assume (top-32).
+     - serious
+     - The bench prints the steady window's edges as figures, and both levels' power
+       settings name them as the window. Sign-off's power then agrees with the project's
+       peak run within 2.1% at both levels.
+     - sign-off's power check of tile-10 and of top-32 over the window (140.96 mW, which
+       failed the top's drop at 2.16% on VDD and 2.02% on VSS)
+   * - C18
+     - At peak-load power the strip's rails carried the clock leaf buffers' current over up
+       to 10.8 um of two 18 nm rails to a stack at one M7 strap in two; sign-off read 2.16%
+       on VDD against the top's 1.8% (top-32 over the peak window). A stack at every strap
+       overflowed global routing by 6,430 tracks (top-24).
+     - serious
+     - An M3 strap beside each M7 strap joins every rail of its net in the strip, and the
+       strip keeps its stacks to M7 at one strap in four, staggered. M3 runs upright, so it
+       takes no track from the strip's crossings. A strap centred under the M7 strap broke the
+       rectangle rule of M3 at every rail via (top-33); it stands 0.33 um east of the centre.
+     - sign-off's ir check of top-35 and the project's drop check of top-35 (1.75% and 1.67%
+       at the top's own worst point, every placement 1.33% at most)

@@ -468,3 +468,43 @@ uncertainties; before the clock tree, clocks are ideal and hold is only indicati
      - 0
      - 23,966 synthesized, 27,964 placed
      - `tile_route.rst <tile_route.rst>`_
+   * - tile-10
+     - rfe_tile
+     - tile-8's GDS, whole sign-off run with power over the peak window and the tile's own bench: SIGNOFF PASS
+     - +18.0 (sign-off)
+     - 0
+     - +8.8 (sign-off)
+     - 0 (router)
+     - 0
+     - 23,966 synthesized, 27,964 placed
+     - `tile_route.rst <tile_route.rst>`_
+   * - top-33
+     - rfe_top
+     - routed with M3 straps under the strip's M7 straps: 20,368 ``Rect Only`` violations on M3
+     - not timed
+     - not timed
+     - not timed
+     - 128, 20,368 router violations
+     - not run
+     - 43,024 synthesized
+     - `top_route.rst <top_route.rst>`_
+   * - top-34
+     - rfe_top
+     - floorplan only: a taller strip puts a channel at 12.53 um, over the limit
+     - not reached
+     - not reached
+     - not reached
+     - not routed
+     - not run
+     - 421.20 x 280.80 um die
+     - `top_route.rst <top_route.rst>`_
+   * - top-35
+     - rfe_top
+     - routed with M3 straps beside the strip's M7 straps, whole sign-off run: SIGNOFF PASS
+     - +19.0 (sign-off)
+     - 0
+     - +6.5 (sign-off)
+     - 297, 0 router violations
+     - 0
+     - 43,024 synthesized, 77,038 placed
+     - `top_route.rst <top_route.rst>`_

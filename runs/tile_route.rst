@@ -129,3 +129,92 @@ tile run on the current RTL. It passed, and its recorded figures equal tile-8's:
     PASS  equiv         5 of 5      PASS  mutants      2 of 2      PASS  power       3 of 3
     SIGNOFF PASS rfe_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt,
     levels, goals, faults, record
+
+tile-10: power over the peak window, and the tile's own bench
+-------------------------------------------------------------
+
+Tile-10 is tile-8's GDS again, run whole (``signoff run signoff/rfe_tile.toml --record``, 24
+minutes) after three changes to what sign-off reads: the power and drop checks now count the
+peak run's steady window alone (``power.from_ns`` and ``power.to_ns`` name the bench's
+``peak_window_from_ns`` and ``peak_window_to_ns``, 571.31 to 1,036.72 ns), the bench has the
+``walk_rate`` run, and the tile has an extra bench, ``rfe_tile_tb``, with its ``idle_gate``
+run. It passed::
+
+    PASS  bench       14 of 14     PASS  gatesim     22 of 22     PASS  mutants      2 of 2
+    PASS  slack       36 of 36     PASS  power        3 of 3     PASS  ir           2 of 2
+    PASS  goals        1 of 1      PASS  drc          3 of 3     PASS  lvs          7 of 7
+    SIGNOFF PASS rfe_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt,
+    levels, faults, record
+
+    power   total: 13.38 mW on the run test=peak, mode func, corner TT
+            note: activity is counted from 571.308 to 1036.72 ns of the run's 1213.97
+    ir      drop/VDD: 0.26129 % (at most 0.6), 1.83 mV at clkbuf_leaf_8__05817_ (31.752, 35.91)
+    ir      drop/VSS: 0.27586 % (at most 0.6), 1.93 mV at clkbuf_leaf_58__05817_ (47.844, 76.68)
+    mutants all: 30 of 30 caught; control: 20 of 20 caught
+    goals   die_area_um2: 8083.8 (at most 8100)
+
+==========================  ==========================  ==========================
+Figure                      tile-9 (whole run)          tile-10 (peak window)
+==========================  ==========================  ==========================
+Power                       6.96 mW                     13.38 mW
+Static drop                 0.145%                      0.276%
+Mutants, all / control      28 of 30 / 19 of 20         30 of 30 / 20 of 20
+==========================  ==========================  ==========================
+
+Over the whole peak run, reset and ramp included, sign-off's power was half of the steady
+window's. The project's gate-level peak run of top-32 gives tile 0 13.66 mW over the same
+window, so sign-off's figure is 2.1% below it. The ``walk_rate`` run catches the three
+end-of-walk mutants that tile-8 left, and the drop at this power is still under half of the
+tile's 0.6% share.
+
+Hold buffers of tile-8
+~~~~~~~~~~~~~~~~~~~~~~
+
+The routed tile holds 1,416 hold buffers (1,015 from the repair after the tree and 401 from
+the repair after global routing), not the 1,808 given before. Each was traced at the fast
+corner, on the flow's own parasitics, to the worst path through it:
+
+====================================================  =======  =========  =====================
+Path                                                  Buffers  Endpoints  Slack without them
+====================================================  =======  =========  =====================
+Scan hop, one flop's QN straight to the next SI       716      695        mean +5.6, worst -13.6
+``scan_in`` port to the first SI                      16       6          mean -22.5
+Functional input, ``-min 0`` at the mean arrival      612      291        mean -16.2, worst -32.8
+Register to register, clock skew                      72       72         worst +8.3
+====================================================  =======  =========  =====================
+
+Three causes account for nearly all of them. The functional inputs are timed with a minimum
+delay of 0 from the clock's mean arrival, while the capturing registers' clock runs about
+29 ps after it with the 5% derate, and in flat timing of top-32 every one of these 291
+endpoints still holds by at least 11.5 ps without the tile's buffers. The scan chains are
+stitched by location, so 3,603 of 5,769 hops cross between clock gates, and 66 of the 716
+hop buffers are needed at a margin of 0. The repair also pads endpoints that already meet
+the 10 ps margin (401 buffers after global routing for 104 failing endpoints).
+
+Trial tile runs from tile-8's netlist (``make tile-final`` in a copy) measured the cut:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Hold buffers
+     - Utilization, placed / routed
+     - Hold at FF
+     - Setup at SS
+   * - none (tile-8)
+     - 1,416
+     - 57.7% / 61.1%
+     - +9.0 ps
+     - +14.5 ps
+   * - repair only missed endpoints, margin 5 ps, inputs launched by a top register at
+       ``-min 20`` and inputs from a top port at ``-min -12``
+     - 479
+     - 57.7% / 60.1%
+     - +3.8 ps
+     - +19.7 ps
+
+On that trial tile, sign-off's slack, sdc and clocks checks passed (hold +3.05 ps, setup
++23.8 ps). The change is not taken into the released tile: it moves the tile's constraints
+and views, and with them every top run and both whole sign-off runs, which did not fit this
+round. Grouping the scan order by clock gate would save about 100 more. The routed tile's
+utilization, now reported beside the placed figure that the check judges, stays at 61.1%.

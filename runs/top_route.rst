@@ -528,3 +528,166 @@ top's own worst points, a leaf buffer of the ``clk`` tree at (255.2, 253.0) um o
 at (64.0, 214.4) um on VSS, are over the top's 1.8% share at this power. The strip's rails
 carry almost twice the current of sign-off's workload there; more of their stacks to M7 are
 needed, and this stays open (``signoff/pending``, ``top_drop_peak_load``).
+
+Power over the peak window
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's power check averaged the whole peak run, reset and ramp included, and gave the
+top 74.0 mW in top-32, half of what the project's gate-level peak run draws in its steady
+window (144.0 mW). The drop limits are written for peak-load power, so the bench now prints
+the steady window's edges (``FIGURE peak_window_from_ns`` and ``peak_window_to_ns``, in
+which every tile requests in every cycle) and both levels name them as ``power.from_ns`` and
+``power.to_ns``. Sign-off's ``--only power,ir`` on top-32's layout then read::
+
+    PASS  power        4 of 4 items passed, 1063 s
+          note: activity is counted from 571.308 to 1036.72 ns of the run's 1213.97
+          note: each rfe_tile counts with the 13.38 mW of its own run
+          fail drop/VDD: 2.1636 % (at most 1.8), 15.1 mV at clkbuf_leaf_91__12692_ (255.204, 252.99)
+          fail drop/VSS: 2.0164 % (at most 1.8), 14.1 mV at clkbuf_7_2_0_clk (209.034, 249.48)
+    figures: power_mw=140.96
+
+==========================  ================  ==================  ==========
+Power at peak load          Sign-off          Project's peak run  Difference
+==========================  ================  ==================  ==========
+``rfe_top`` with its tiles  140.96 mW         144.05 mW           -2.1%
+``rfe_tile`` (tile 0)       13.38 mW          13.66 mW            -2.1%
+==========================  ================  ==================  ==========
+
+The project's figures are top-32's gate-level peak run over the same window, with every cell
+annotated. At this power top-32's strip fails the top's 1.8% share on both rails.
+
+top-33 to top-35: the strip's grid at peak-load power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+To find where the strip's drop arises, sign-off's own drop script of top-32 was run again
+with some layers' resistance set to almost nothing, at sign-off's power of the time. With
+M8 and M9 alone resistive the top dropped 0.01% on VSS. With M8 and M9 ideal it dropped
+1.54% of its 1.73%. The drop lies below M8, in the rails and their stacks to M7. Each
+stack had one cut on V5, but seven cuts there only took VSS from 1.73% to 1.65%. The rails
+were the cause: each rail reached a stack only at one M7 strap in two, 21.6 um apart, and
+the clock leaf buffers drew their current over up to 10.8 um of two 18 nm rails.
+
+Models of the grid, made by adding shapes to top-32's routed database and running the same
+script (VSS, at top-32's sign-off power of 74 mW):
+
+=============================================================  =========
+Grid in the strip                                              VSS drop
+=============================================================  =========
+top-32: stacks at one strap in two, no M3 straps               1.73%
+M3 strap 0.234 um wide under each M7 strap, stacks as top-32   0.69%
+the same, stacks at one strap in three, staggered              0.71%
+the same, stacks at one strap in four, staggered               0.74%
+the same, stacks at one strap in eight, staggered              0.84%
+M3 strap 0.09 um wide, stacks at one strap in four             0.75%
+=============================================================  =========
+
+The M3 straps join every rail of their net at each strap, so that a rail's current reaches
+the next stack of any rail, and they run upright, where the strip's crossings need no
+tracks. Their width hardly matters, and the stacks, each of which blocks M4 and M6 tracks,
+can be thinned to one strap in four.
+
+top-33 built this in the flow (``flow/scripts/top_pdn_post.tcl``: an M3 strap of 0.09 um under
+each M7 strap in the strip, the rails' vias onto M3 kept at every strap, stacks at one strap
+in four). Global routing's first overflow fell from 400 tracks (top-32) to 128, and the
+project's drop check on the globally routed layout, with top-32's peak activity and no
+parasitics, fell from 1.78% to 1.01% on VDD and from 1.73% to 1.20% on VSS. Detailed
+routing then ended with 20,368 violations, every one ``Rect Only`` on M3: where a rail's via
+pad met the strap, the union was no rectangle. A first try at the strap with the grid
+generator itself lost every stack from M2 to M7, and was not routed.
+
+top-35 puts the M3 strap 0.33 um east of the M7 strap's centre, clear of the stacks' M3 pads,
+through the grid generator (``add_pdn_stripe`` on M3 and ``add_pdn_connect`` from M2 to M3);
+the post-grid script trims the straps and their rail vias below the strip. Each rail's via
+onto the strap lies a few tens of nanometres from the nearest stack's. Global routing's
+first overflow was 277 tracks (297 after its last pass); after repair one gcell edge was
+short, as in top-32. Detailed routing ended with no violation, and the router read +5.4 ps
+of setup and +10.1 ps of hold after its repair.
+
+==============================================================  ==============  ==============
+Drop of the top's own grid, VDD / VSS                           top-32          top-35
+==============================================================  ==============  ==============
+Project's check, top-32's peak activity, the layout's SPEF      2.53% / 2.38%   1.83% / 1.77%
+Sign-off's script with top-32's peak-window power by name       2.16% / 2.02%   1.44% / 1.24%
+==============================================================  ==============  ==============
+
+In top-35 the worst points of the project's check are clock leaf buffers in the centre
+guide's north rows (x 205 to 275 um, y 250 to 262 um). A model with further M3 straps midway
+between the M7 straps took sign-off's VSS figure to 1.00% and left VDD at 1.42%, where the
+worst point is then the top's drop at tiles 6 and 7, which stand farthest from a VDD bump
+column. It was not built.
+
+top-34: a taller strip
+~~~~~~~~~~~~~~~~~~~~~~
+
+The strip grows only with the channels. The floorplan keeps the die at exactly 3:2 with the
+tiles on a grid of 0.432 um (site and M5 pitch) and two rows, so the die's width moves in
+steps of 6.48 um. With 11 um channels it is 414.72 um. The next step, 421.20 x 280.80 um, is
+118,273 um2, over the outline goal of 117,400 um2, and its channels come out at 12.31 to
+12.53 um, over the 12 um limit (the floorplan stopped with ``A channel of 12.528 um exceeds
+12 um`` at ``TOP_CHANNEL`` of 11.8 and 11.9 um). The strip cannot grow within the limits.
+
+top-35: the whole sign-off run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The whole run of top-35 (``signoff run signoff/rfe_top.toml --record``, 100 minutes), after
+tile-10 on the same tile GDS and RTL, passed every check::
+
+    PASS  lock         2 of 2     PASS  size         2 of 2     PASS  placement    4 of 4
+    PASS  design      14 of 14    PASS  structure    7 of 7     PASS  bench       15 of 15
+    PASS  coverage     3 of 3     PASS  grid         7 of 7     PASS  macros       7 of 7
+    PASS  crossings   10 of 10    PASS  equiv        6 of 6     PASS  rtl          6 of 6
+    PASS  parasitics   3 of 3     PASS  electrical  13 of 13    PASS  slack       45 of 45
+    PASS  corners     11 of 11    PASS  gatesim     22 of 22    PASS  mutants      2 of 2
+    PASS  power        4 of 4     PASS  lvs          7 of 7     PASS  routing      6 of 6
+    PASS  ir           2 of 2     PASS  drc          3 of 3     PASS  exceptions   3 of 3
+    PASS  clocks      16 of 16    PASS  constrained 19 of 19    PASS  sdc         23 of 23
+    PASS  levels       1 of 1     PASS  goals        2 of 2
+    SIGNOFF PASS rfe_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+    power   total: 139.1 mW on the run test=peak, mode func, corner TT
+    ir      drop/VDD: 1.6124 % (at most 1.8), 11.3 mV at _39158_ (275.805, 212.49)
+    ir      drop/VSS: 1.5811 % (at most 1.8), 11.1 mV at clkbuf_leaf_25__12692_ (248.022, 252.18)
+    clocks  port_skew/func/SS/clk: 0.029831 ns (at most 0.04545); 0 of 6416 port registers over
+    goals   die_area_um2: 1.1466e+05 (at most 1.174e+05)
+    size    cells: 42983 cells (at most 64500), buffers and ties aside; 43000 planned
+
+==========================  ==============================  ==============================
+Figure (sign-off)           top-32                          top-35
+==========================  ==============================  ==============================
+Verdict                     FAIL (``levels`` only)          PASS
+Power                       74.03 mW, whole run             139.05 mW, peak window
+Static drop, VDD / VSS      1.24% / 1.73% at 74 mW          1.61% / 1.58% at 139 mW
+Setup / hold slack          +21.9 ps / +3.7 ps              +19.0 ps / +6.5 ps
+Port register skew          36.7 ps                         29.8 ps (limit 45.5 ps)
+Clock slew at registers     37.9 ps                         35.7 ps (limit 60 ps)
+Placed cells of the top     77,198                          77,038
+==========================  ==============================  ==============================
+
+The project's own checks on top-35's routed netlists, with tile-10's:
+
+- ``make check-floorplan-top check-floorplan-top-final``: pins, orientation, keep-outs,
+  channels (11.18 um at most), SLVT (3.8% placed, 8.3% routed) and scan pass; the strip's
+  crossings fail (63.8% and 72.4% placed, 64.1% and 74.2% routed, against 60%).
+- ``make scan-sim-top xsim-top`` on the routed netlists: 62 of 62 chains shift their length,
+  and no checked output is unknown after reset.
+- ``make power-check ir-check`` (gate-level idle, sustained and peak runs of the routed
+  netlists, every one of 300,750 cells annotated, each run analyzed alone): idle 3.918 mW
+  against sustained 114.003 mW, 3.4% (limit 15%); peak 140.48 mW. The drop at the peak
+  run's power is 1.33% at most at any tile placement (u_tile7, VDD) and 1.75% on VDD and
+  1.67% on VSS at the top's own worst point, within its 1.8% share; ``IR CHECK PASS``.
+- ``make flat-timing`` fails: setup -15.0 ps at the slow corner on four paths from a tile's
+  last scan flop to its ``scan_out`` port, and hold -6.0 ps at the fast corner on 34 record
+  inputs into the link buffers, all in the functional mode::
+
+      FAIL setup: WNS -15.0 ps, TNS -22.4 ps, 4 failing endpoints, none allowed
+        -15.0  tile to top    u_tile6/u_record_queue.entry_data[0][111]$_DFFE_PP_/QN -> scan_out[37]
+      FAIL hold: WNS -6.0 ps, TNS -86.0 ps, 34 failing endpoints, none allowed
+         -6.0  top only       rec_data[530] -> g_cluster[3].u_link_in.g_entry[0].record[98]$_DFF_P_/D
+
+  Flat timing takes the mean clock arrival over the registers of both levels for the port
+  budgets, 6.0 ps before the top's own mean, which sign-off uses with the tiles as views;
+  top-35's tree also spreads the top's registers over 101.8 ps at the slow corner (70.0 ps
+  in top-32). Sign-off's slack check of top-35 passes.
+
+.. image:: img/rfe_top_6_final.png
+   :width: 480

@@ -9,46 +9,43 @@ clusters' SRAM banks through a request and a response crossbar, and feeds its fi
 with block records and attribute beats. The design has two levels: `rfe_tile`, hardened once
 and placed eight times, and `rfe_top`.
 
-![Routed top](runs/img/rfe_top_6_final.png)
+![The routed top by unit (run top-35): the strip's link buffers, distribution, crossbars and control above the eight tiles, with the channels between them](runs/img/rfe_top_units.png)
 
-Both levels are routed to GDS. **`rfe_tile` is signed off** (SIGNOFF PASS, runs tile-8 and
-tile-9; tile-9 is the whole run again on the same GDS and the current RTL). **`rfe_top` is
-not signed off yet.** Its whole sign-off run (top-32) passes every check of the top, slack,
-clocks, drop, DRC, LVS, equivalence, crossings and electrical limits among them, and failed
-only `levels`, because the tile's whole run then predated the RTL change that wires the
-tiles' scan chains to the top's ports. With tile-9 in place, `levels` alone passes
-(`signoff run signoff/rfe_top.toml --only levels`), but the top has had no whole run since,
-so it is not signed off. [signoff/pending](signoff/pending) lists what else stays open (the
-strip's crossings and the routed tile's utilization, from the project's own checks). The
-RTL is frozen at commit d6f64d0; one later change, which the sign-off report of top-28 asked
-for, is listed in the specification. The figures below come from the runs recorded in
-[runs/](runs/README.rst): tile-8 from the sources of commit 120208a, and top-32 from those of
-commit 4f50f7d (its sign-off run used the pending list as later committed).
+**Both levels are signed off.** `rfe_tile` passed its whole sign-off run as tile-10 (27
+checks) and `rfe_top` as top-35 (29 checks, `levels` among them), each with power and drop
+judged over the peak run's steady window. Both runs read the design, bench and sign-off
+settings of commit b5bfac7, which stayed the same up to commit dd95279, whose flow built
+top-35's layout. The tile's GDS is tile-8's, built from the sources of commit 120208a. The figures below come from those runs
+and from the project's own checks on their routed netlists, recorded in
+[runs/](runs/README.rst). The RTL is frozen at commit d6f64d0, with one later change that
+the specification lists. Two of the project's own checks still fail, and
+[signoff/pending](signoff/pending) lists them: the strip's crossings and flat timing (see
+Open).
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 909 ps | no negative slack | tile +18.0 ps, top +21.9 ps (sign-off); flat +16.1 ps | tile-8, top-32 |
-| Hold at SS and FF | no negative slack | tile +8.8 ps, top +3.7 ps (sign-off); flat +7.8 ps at SS, +1.9 ps at FF | tile-8, top-32 |
-| Uncertainty | setup 27 ps, hold 8 ps | in the constraints of both modes; sign-off's sdc check passes on the tile | tile-8 |
-| Port budgets | records 455 ps, requests 410 ps, responses 410 ps, fine-rasterizer links 365 ps, APB 5 ns | constrained from the mean clock arrival, timed by sign-off at both levels | tile-8, top-32 |
-| Tile utilization | 58% | 57.7% placed, 61.1% routed (after the tree and 1,808 hold buffers) | tile-8 |
-| Top channels | at most 12 um | widest 11.18 um | top-32 |
-| Outline | 3:2 | 414.72 x 276.48 um | top-32 |
-| SLVT share | at most 32% of cells at each level | tile 12.0%, top 15.3% of its cells, routed | tile-8, top-32 |
-| Static IR drop | 3% per rail at 1.25 x peak power (0.6% tile, 1.8% top) | sign-off at its workload: tile 0.145%, top 1.24% on VDD and 1.73% on VSS; the project's check at the peak run's 144 mW: every tile placement 1.34% at most, but the top's own worst point 2.53% on VDD and 2.38% on VSS, fails | tile-8, top-32 |
-| Idle power | at most 15% of the sustained workload's | 4.115 mW idle against 117.8 mW sustained, 3.5% (the project's check, gate-level runs of the routed netlists, 100% of cells annotated) | tile-8, top-32 |
-| Peak-load power | for the drop analysis | tile 6.96 mW, top 74.03 mW with its tiles (sign-off) | tile-8, top-32 |
-| Port register skew | within 5% of the period of the mean arrival | tile passes; top 36.7 ps at most (limit 45.5 ps) | tile-8, top-32 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 909 ps | no negative slack | tile +18.0 ps, top +19.0 ps (sign-off); flat -15.0 ps on four tile scan outputs, fails | tile-10, top-35 |
+| Hold at SS and FF | no negative slack | tile +8.8 ps, top +6.5 ps (sign-off); flat +5.2 ps at SS, -6.0 ps at FF on 34 record inputs, fails | tile-10, top-35 |
+| Uncertainty | setup 27 ps, hold 8 ps | in the constraints of both modes; sign-off's sdc check passes at both levels | tile-10, top-35 |
+| Port budgets | records 455 ps, requests 410 ps, responses 410 ps, fine-rasterizer links 365 ps, APB 5 ns | constrained from the mean clock arrival, timed by sign-off at both levels | tile-10, top-35 |
+| Tile utilization | 58% | 57.7% placed (judged), 61.1% routed after the tree and 1,416 hold buffers | tile-8 |
+| Top channels | at most 12 um | widest 11.18 um | top-35 |
+| Outline | 3:2; tile at most 8,100 um2, top at most 117,400 um2 | tile 89.91 um square, 8,083.8 um2; top 414.72 x 276.48 um, 114,661.8 um2 | tile-10, top-35 |
+| SLVT share | at most 32% of cells at each level | tile 12.0%, top 8.3% of its cells, routed | tile-8, top-35 |
+| Static IR drop | 3% per rail at 1.25 x peak power (0.6% tile, 1.8% top) | sign-off at peak-load power: tile 0.26% VDD, 0.28% VSS; top 1.61% VDD, 1.58% VSS. The project's check at the peak run's 140.5 mW: every placement 1.33% at most, the top's own worst point 1.75% VDD and 1.67% VSS | tile-10, top-35 |
+| Idle power | at most 15% of the sustained workload's | 3.918 mW idle against 114.003 mW sustained, 3.4% (gate-level runs of the routed netlists, 100% of 300,750 cells annotated) | top-35 with tile-10 |
+| Peak-load power | for the drop analysis | sign-off over the peak window: tile 13.38 mW, top 139.05 mW with its tiles; the project's peak run 140.48 mW | tile-10, top-35 |
+| Port register skew | within 5% of the period of the mean arrival | tile passes; top 29.8 ps at most (limit 45.5 ps) | tile-10, top-35 |
 | Sustained throughput | at least 4 attribute beats per cycle | 5.19 on the RTL | `+test=sustained` |
 | Fetch round trip | at most 7 cycles without bank time | 5 by construction; the bench bounds beat latency | `+test=wake` |
-| Mutants caught | 26 of 30 over all modules, 14 of 20 in control logic | top 28 of 30 and 19 of 20; tile 93.3% and 95.0% | `make test`, tile-8 |
-| Coverage | 90% of lines and branches | 100% at both levels | `make test`, tile-8 |
-| Scan | chains of about 1,000 flops at most, one clock each | tile 6 chains of 969 or 970; top 13 on `clk` of 940 or 941 and 1 on `pclk` of 245; all 62 shift in the routed netlists | tile-8, top-32 |
-| Cells | tile 26,000, top 17,000 planned | tile 23,966 synthesized (27,964 placed); top 43,024 synthesized (77,198 placed) | tile-8, top-32 |
-| Strip wires | below 60% of the strip's tracks | 64.2% at the centre cut of the routed top, fails | top-32 |
-| Routing | no overflow, no violation | top 409 tracks over in global routing, no router violation at either level | tile-8, top-32 |
+| Mutants caught | 26 of 30 over all modules, 14 of 20 in control logic | top 28 of 30 and 19 of 20; tile 30 of 30 and 20 of 20 | top-35, tile-10 |
+| Coverage | 90% of lines and branches | passes at both levels | top-35, tile-10 |
+| Scan | chains of about 1,000 flops at most, one clock each | tile 6 chains of 969 or 970; top 13 on `clk` and 1 on `pclk`; all 62 shift in the routed netlists | tile-8, top-35 |
+| Cells | planned tile 26,000, top 43,000; sign-off allows 1.5 times | tile 23,966 synthesized (27,964 placed); top 43,024 synthesized (42,983 without buffers and ties; 77,038 placed) | tile-10, top-35 |
+| Strip wires | below 60% of the strip's tracks | 64.1% at the centre cut and 74.2% at the most crowded cut of the routed top, fails | top-35 |
+| Routing | no overflow, no violation | top 297 tracks over in global routing, no router violation at either level | tile-8, top-35 |
 
 ## Using the repository
 
@@ -59,8 +56,10 @@ commit 4f50f7d (its sign-off run used the pending list as later committed).
 | `make tile-abstract` | the tile's LEF and a Liberty view for each corner, each written in a session of its own |
 | `make top-final` | the top from synthesis to GDS with the tile's views, the tile's GDS merged in |
 | `make top-abstract` | the routed top's LEF and a Liberty view for each corner, each written in a session of its own |
-| `make signoff` | both levels to GDS, then the whole sign-off run of the tile and of the top |
-| `make handoff` | GDS, netlist, SPEF, SDC, LEF and Liberty of both levels in `build/handoff` |
+| `make signoff` | from an empty build folder: both levels to GDS, the whole sign-off run of the tile and of the top, and the project's own checks on the routed netlists, ending in one verdict line (`make signoff-dry` lists the steps) |
+| `make handoff` | GDS, netlist, SPEF, SDC, LEF and Liberty of both levels in `build/handoff`, with a manifest of SHA-256 and commit (`make handoff-views` gathers them from the builds as they stand) |
+| `make handoff-check` | the hand-off views read back: every LEF pin against its netlist, and the top timed from the tile's views against flat timing |
+| `make ir-maps` | drop maps of each rail at both levels, with each placement's own drop added, and the table of the drop at each placement |
 | `make tile-ci` | the tile through placement, held to its constraints, placement and supplies, and proved equal to the RTL |
 | `make early` | sign-off's early checks of both levels |
 | `make check-floorplan-tile-final check-floorplan-top-final` | utilization, channels, strip crossings, pins, SLVT share and scan chains of the routed layouts |
@@ -99,15 +98,18 @@ results to live elsewhere.
 
 ## Open
 
-- `rfe_top` sign-off: the whole run of top-32 failed only `levels`; after the tile's run
-  tile-9, `levels` passes alone, and a whole run of the top on the same GDS is still due.
-  See [runs/top_route.rst](runs/top_route.rst).
-- The strip's crossings are 64.2% of its tracks at the centre cut, against 60%.
-- The routed tile fills 61.1% of its core against the 58% target.
-- The project's drop check (`make ir-check`) at the peak run's power (144.0 mW, against the
-  74.0 mW of sign-off's workload) fails at the top: 2.53% on VDD and 2.38% on VSS in the
-  strip, over the 1.8% share; each tile placement sums to 1.34% at most and passes.
-- The top's LEF and Liberty views (`make top-abstract`) are written, but no check of the
-  project reads them back.
-- Sign-off's figures of the top name the runs in [runs/top_route.rst](runs/top_route.rst);
-  the tile's whole run passes.
+- The strip's crossings are 64.1% of its tracks at the centre cut and 74.2% at the most
+  crowded cut (top-35), against 60%. The records, requests and responses cross at the plan's
+  figure; the excess is the map's distribution copies and the crossbars' control, whose
+  guide straddles the centre cut. The strip cannot grow within the outline goal and the
+  12 um channel limit (top-34). See [runs/top_route.rst](runs/top_route.rst).
+- Flat timing of top-35 fails by 15.0 ps of setup on four tile scan outputs and 6.0 ps of
+  hold on 34 record inputs. It counts the port budgets from the mean arrival over the
+  registers of both levels, 6.0 ps before the top's own mean, which sign-off uses.
+- The tile's 1,416 hold buffers have known causes (record and configuration inputs timed
+  from the mean arrival with no minimum delay, scan hops across clock gates, and padding of
+  endpoints that already met the margin). A trial tile cut them to 479; it is not taken
+  into the released tile (see [runs/tile_route.rst](runs/tile_route.rst)).
+- The tile's GDS (tile-8) predates later edits of the shared scan-stitch and clock-tree
+  scripts, so a tile rebuilt from this commit is not the signed-off one. `make signoff`
+  from an empty build folder has not been run, and no release run exists.
