@@ -523,11 +523,21 @@ miss and does not yet grow the die. Meeting the bound at the placed count needs 
 tracks, a strip about 6 um taller, and the 3:2 outline then widens the die by about 9 um.
 
 With 11 um channels the strip is 75.33 um tall and holds 4,431 tracks. The routed top
-(top-26) has 2,845 crossings at the centre cut (64.2%) and 3,130 at the most crowded cut of
-the sweep (70.6%), so the bound is still missed; top-32 has 2,839 (64.2%) and 3,251 (73.5%)
-of 4,423. It routes nonetheless, because the guide of the crossbars' control is 110 um wide,
-every cell keeps a free site on each side, and the strip's rail stacks are thinned (see the
-power grid), which the 60% bound on raw tracks did not assume.
+(top-35) has 2,836 crossings at the centre cut (64.1%) and 3,281 at the most crowded cut of
+the sweep (74.2%, at the east edge of the crossbars' guide), so the bound is missed. It
+routes nonetheless, because the guide of the crossbars' control is 110 um wide, every cell
+keeps a free site on each side, and the strip's rail stacks are thinned (see the power
+grid), which the 60% bound on raw tracks did not assume.
+
+By bus (``scripts/strip_crossings.tcl`` on top-35), the records, requests and responses
+cross the centre cut on 1,898 nets, against the plan's 1,950, which is the floor of an
+8 x 8 crossbar. The map crosses on 469 nets against its 192 bits, because all eight
+distribution copies spread over the guide and the map's repeater trees cross more than
+once, and the crossbars' control on 421 nets against about 58, because its guide straddles
+the cut and the placer keeps the control's logic outside the guide. The strip cannot grow:
+the die keeps exactly 3:2 with the tiles on a 0.432 um grid, so its width moves in steps of
+6.48 um, and the next step (421.20 x 280.80 um) is over the outline goal of 117,400 um2
+with channels of 12.31 to 12.53 um (top-34).
 
 Pins
 ----
@@ -560,10 +570,12 @@ M9      vertical    top straps under the bump columns of their own rail, power o
 ======  ==========  ===============================================================
 
 The top's rails reach the M7 straps through via stacks from M2, which block tracks of M3 to
-M6 at their rail. In the channels and margins every stack stands. In the strip each rail
-keeps the stacks of every other strap of its net, staggered from rail to rail, and those of
-its net's first and last strap, so that the strip's crossings keep most of their M4 and M6
-tracks (from top-31; one strap in four, from top-26, dropped too much).
+M6 at their rail. In the channels and margins every stack stands. In the strip an M3 strap
+0.09 um wide stands 0.33 um east of each M7 strap's centre, clear of the stacks' M3 pads, and
+joins every rail of its net there, and each rail keeps the stacks of one strap in four of its
+net, staggered from rail to rail, and those of its net's first and last strap. A rail's
+current thus reaches the nearest stack of any rail of its net, while the strip's crossings
+keep most of their M4 and M6 tracks (from top-35).
 
 VDD and VSS bumps sit on a 50 um grid starting at (25, 25) um. Column i, at x = 25 + 50i,
 carries VDD for even i and VSS for odd i, so each rail has a bump column every 100 um with a
@@ -607,33 +619,27 @@ Sum at each placement                      2.4%                 16.8 mV
 Sum at 1.25 times peak-load power          3.0%                 21.0 mV
 =========================================  ===================  ==========
 
-Sign-off computes each level's drop at its own peak-load power, the tile's fed at its M6
-pins and the top's at its bumps.
+Sign-off computes each level's drop at its own peak-load power, over the peak run's steady
+window, the tile's fed at its M6 pins and the top's at its bumps.
 
-==========================================  ==================  =========
-Figure                                      Value               Run
-==========================================  ==================  =========
-Tile, from its M6 pins, at 6.96 mW          0.145% (1.0 mV)     tile-8
-Top, VDD, worst point in the strip          1.24% (8.7 mV)      top-32
-Top, VSS, worst point in the strip          1.73% (12.1 mV)     top-32
-Top, rows outside the strip                 0.75% VDD, 0.45%    top-32
-                                            VSS at most
-Top, VDD and VSS, before the changes below  6.82%, 5.63%        top-28
-Project's check at the peak run's 144 mW:
-each tile placement, sum of both levels     1.34% at most       top-32
-top's own worst point, VDD / VSS            2.53% / 2.38%       top-32
-==========================================  ==================  =========
+====================================================  ==================  =========
+Figure                                                Value               Run
+====================================================  ==================  =========
+Tile, from its M6 pins, at 13.38 mW, VDD / VSS        0.26% / 0.28%       tile-10
+Top, VDD, at 139.05 mW                                1.61% (11.3 mV)     top-35
+Top, VSS, at 139.05 mW                                1.58% (11.1 mV)     top-35
+Each placement, sum of both levels                    1.69% at most       top-35
+Top before the M3 straps, VDD / VSS                   2.16% / 2.02%       top-32
+Project's check at 140.5 mW, each placement           1.33% at most       top-35
+Project's check at 140.5 mW, top's own, VDD / VSS     1.75% / 1.67%       top-35
+====================================================  ==================  =========
 
-At sign-off's workload (74.0 mW) both levels hold their shares; the top's VSS keeps 0.07
-points of its 1.8%. The project's own check runs at the peak run's power, 144.0 mW: there
-every tile placement holds, but the top's own worst points in the strip exceed its share,
-which stays open. Its worst
-points lie in the strip, at two leaf buffers of the ``clk`` tree that stand side by side.
-The strip's rails reach the M7 straps through via stacks that block routing tracks, so
-the strip keeps the stacks of every other strap, staggered from rail to rail, and those of
-each net's first and last strap, and the tree's cells are spread over neighbouring rows;
-with one strap in four and the tree's cells lined up in one row the strip dropped 6.82%
-(top-28).
+Both levels hold their shares at peak-load power. The worst points of the top lie in the
+strip, at leaf buffers of the ``clk`` tree in the north rows of the crossbars' guide, and on
+VDD at tiles 6 and 7, which stand farthest from a VDD bump column. The strip's rails reached
+their stacks only at one strap in two, 21.6 um apart, and carried the leaf buffers' current
+along 18 nm rails; the M3 straps took the top's drop at peak-load power from 2.16% to 1.61%
+(top-32 to top-35).
 
 Peak load
 ---------
