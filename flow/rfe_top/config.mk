@@ -157,6 +157,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_grt_pre.tcl
 export POST_DETAIL_ROUTE_TCL = $(TOP_SCRIPTS)/top_route_post.tcl
 export ROUTED_REPAIR_TCL = $(TOP_ROOT)/tools/eco_route.tcl
 export TOP_RESET_DELAY_STAGES = 6
+# The routed repair times the record inputs' hold and the tiles' scan outputs'
+# setup this much harder (ps), for flat timing's mean arrival (run top-36)
+export TOP_FLAT_HOLD_MARGIN = 24
+export TOP_FLAT_SETUP_MARGIN = 32
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(TOP_SCRIPTS)/top_final_pre.tcl

@@ -43,5 +43,27 @@ foreach port [all_inputs -no_clocks] {
 }
 puts "Input ports given a buffer again: [llength $rebuffered] ($rebuffered)"
 
+# Time the record inputs' hold and the scan outputs' setup harder for the repair
+# Flat timing counts the port budgets from the mean arrival over the registers
+# of both levels, which lay 6 ps before the top's own in run top-35. There the
+# record inputs missed hold by up to 6 ps and the scan outputs on clk missed
+# setup by up to 15 ps, while the top alone passed. The repair sees those
+# ports harder by the margins in ps, and the constraints are read again after it.
+set ::clock_tree_built 1
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+if { [lsearch -exact $outside -reference_pin] < 0 } {
+  utl::error FLW 962 "The mean clock arrival has no reference pin: $outside"
+}
+set_input_delay {*}$outside -min [expr { -$::env(TOP_FLAT_HOLD_MARGIN) }] [get_ports {rec_valid[*] rec_data[*]}]
+set scan_clk_out {}
+for { set chain 0 } { $chain < 61 } { incr chain } {
+  lappend scan_clk_out [get_ports "scan_out\[$chain\]"]
+}
+set_output_delay {*}$outside -max [expr { 365 + $::env(TOP_FLAT_SETUP_MARGIN) }] $scan_clk_out
+
 # Repair the scan enable's tree and the timing on extracted wires, and route again
 source $::env(ROUTED_REPAIR_TCL)
+
+# Read the constraints again
+read_sdc $::env(LAYOUT_SDC)
