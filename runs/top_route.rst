@@ -691,3 +691,82 @@ The project's own checks on top-35's routed netlists, with tile-10's:
 
 .. image:: img/rfe_top_6_final.png
    :width: 480
+
+top-36 to top-38: repair against flat timing's mean arrival
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Top-35's flat timing missed hold on record inputs and setup on scan outputs that the top
+alone passed. The routed repair (``flow/scripts/top_route_post.tcl``) now sees those ports
+harder, by a margin on the record inputs' minimum delay and on the ``clk`` scan outputs'
+maximum delay, and reads the constraints again after it; the constraints themselves are
+unchanged. Each run restarts from top-35's global-routing stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Margins: hold on record inputs, setup on scan outputs
+     - Flat setup (SS)
+     - Flat hold (FF)
+     - Hold buffers
+   * - top-35
+     - none
+     - -15.0 ps
+     - -6.0 ps
+     - 15,261
+   * - top-36
+     - 12 ps; 20 ps on the tiles' scan outputs
+     - -1.9 ps
+     - -3.0 ps
+     - 14,984
+   * - top-37
+     - 24 ps; 32 ps on the tiles' scan outputs
+     - -6.7 ps
+     - +3.1 ps
+     - 16,307
+   * - top-38
+     - 24 ps; 32 ps on every ``clk`` scan output
+     - +6.6 ps
+     - +1.1 ps
+     - 16,612
+
+In top-37 the one failing path ran from a link register of the top's own chain 58 to
+``scan_out[58]``, which the margin did not yet cover. A first try of top-36 took the mean
+arrival without the built tree's reference pin and stopped with 518 ps of hold misses; the
+hook now sets the tree as built and fails when the reference pin is missing. Top-38's
+detailed routing ended with no violation, and sign-off's slack check (``--only
+parasitics,slack``) read +21.9 ps of setup and +7.2 ps of hold. Flat timing of top-38
+(``make flat-timing`` on that run's netlist and parasitics) passed::
+
+    PASS setup: WNS 6.6 ps, TNS 0.0 ps, 0 failing endpoints, none allowed
+    PASS hold: WNS 16.1 ps, TNS 0.0 ps, 0 failing endpoints, none allowed
+    FLAT TIMING PASSED at the slow corner
+    PASS hold: WNS 1.1 ps, TNS 0.0 ps, 0 failing endpoints, none allowed
+    FLAT TIMING PASSED at the fast corner
+
+top-39: the distribution under its cluster's pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+By bus, the centre cut of top-35 carries the records, requests and responses at the plan's
+figure (1,898 nets against 1,950), the map on 469 nets against its 192 bits and the
+crossbars' control on 421 against about 58 (``scripts/strip_crossings.tcl``). All eight
+distribution copies stand in the crossbars' guide, which straddles the centre cut, where the
+plan puts each under its own cluster's pins. Top-39 guides each copy into its cluster's band
+instead (a trial copy of ``flow/scripts/top_floorplan.tcl``; nothing else changed) and stops
+after placement:
+
+==========================  ===================  ===================
+Placed top                  top-35               top-39
+==========================  ===================  ===================
+Centre cut                  2,825 nets, 63.8%    2,689 nets, 60.7%
+Most crowded cut            3,208 nets, 72.4%    3,077 nets, 69.4%
+Cut between columns 0, 1    1,526 nets, 34.4%    1,869 nets, 42.2%
+Global placement's slack    -227 ps              -492 ps
+==========================  ===================  ===================
+
+The centre cut comes within a point of the bound, but the most crowded cut, at the east edge
+of the guide where the control's logic stands outside its registers' guide, stays at 69%,
+and the distribution's results now travel to the control in the middle, which doubles the
+slack to repair at placement. It was not carried further. With the restructured top (top-2)
+and the 11 um channels before it, and the taller strip that the outline does not allow
+(top-34), the bound stays missed.

@@ -49,7 +49,7 @@ run_step() {
   say "start $name: $*"
   if [ "$DRY" = 1 ]; then
     echo "$*" > "$log"
-    echo PASS > "$LOGS/$name.status"
+    echo "LISTED, not run" > "$LOGS/$name.status"
     echo 0 > "$LOGS/$name.seconds"
     return 0
   fi
@@ -99,7 +99,9 @@ skip_step() {
 }
 
 passed() {
-  [ "$(cat "$LOGS/$1.status" 2>/dev/null)" = PASS ]
+  local status
+  status=$(cat "$LOGS/$1.status" 2>/dev/null)
+  [ "$status" = PASS ] || { [ "$DRY" = 1 ] && [ "$status" = "LISTED, not run" ]; }
 }
 
 # Stop every running step when the run is stopped
@@ -194,7 +196,7 @@ power_chain() {
   fi
 }
 
-if [ -s "$LOGS/top_signoff.status" ] && ! grep -q "not run" "$LOGS/top_signoff.status"; then
+if [ -s "$LOGS/top_signoff.status" ] && { ! grep -q "not run" "$LOGS/top_signoff.status" || [ "$DRY" = 1 ]; }; then
   start_chain power power_chain
   run_step flat_timing "$MAKE_CMD" flat-timing FLAT_THREADS=3
   wait_chain power
