@@ -508,3 +508,33 @@ uncertainties; before the clock tree, clocks are ideal and hold is only indicati
      - 0
      - 43,024 synthesized, 77,038 placed
      - `top_route.rst <top_route.rst>`_
+   * - top-36, top-37
+     - rfe_top
+     - routed, repaired against flat timing's mean arrival; flat timing still fails
+     - flat -1.9 and -6.7
+     - see record
+     - flat -3.0 and +3.1 at FF
+     - 0 router violations
+     - not run
+     - 14,984 and 16,307 hold buffers
+     - `top_route.rst <top_route.rst>`_
+   * - top-38
+     - rfe_top
+     - routed with the repair margins for flat timing, whole sign-off run
+     - +21.9 (sign-off); flat +6.6
+     - 0
+     - +7.2 (sign-off); flat +1.1 at FF
+     - 297, 0 router violations
+     - 0
+     - 43,024 synthesized, 78,388 placed
+     - `top_route.rst <top_route.rst>`_
+   * - top-39
+     - rfe_top
+     - placement only, the distribution under its clusters' pins: strip 60.7% and 69.4%
+     - -492 at global placement
+     - not recorded
+     - not recorded
+     - not routed
+     - not run
+     - 43,024 synthesized
+     - `top_route.rst <top_route.rst>`_

@@ -770,3 +770,53 @@ and the distribution's results now travel to the control in the middle, which do
 slack to repair at placement. It was not carried further. With the restructured top (top-2)
 and the 11 um channels before it, and the taller strip that the outline does not allow
 (top-34), the bound stays missed.
+
+top-38: the whole sign-off run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The whole run of top-38 (``signoff run signoff/rfe_top.toml --record``, 90 minutes), after
+tile-10 on the same tile GDS and RTL, passed every check, as top-35's did::
+
+    PASS  slack       45 of 45     PASS  clocks      16 of 16     PASS  power        4 of 4
+    PASS  ir           2 of 2      PASS  drc          3 of 3     PASS  lvs          7 of 7
+    PASS  levels       1 of 1      PASS  goals        2 of 2     PASS  electrical  13 of 13
+    SIGNOFF PASS rfe_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+    power   total: 139 mW on the run test=peak, mode func, corner TT
+    ir      drop/VDD: 1.6111 % (at most 1.8), 11.3 mV at _39158_ (275.805, 212.49)
+    ir      drop/VSS: 1.5789 % (at most 1.8), 11.1 mV at clkbuf_leaf_25__12692_ (248.022, 252.18)
+    clocks  port_skew/func/SS/clk: 0.030245 ns (at most 0.04545); 0 of 6416 port registers over
+    figures: setup_slack_ns=0.021874 hold_slack_ns=0.007179 power_mw=139.04
+
+==========================  ==============================  ==============================
+Figure (sign-off)           top-35                          top-38
+==========================  ==============================  ==============================
+Setup / hold slack          +19.0 ps / +6.5 ps              +21.9 ps / +7.2 ps
+Power                       139.05 mW                       139.04 mW
+Static drop, VDD / VSS      1.61% / 1.58%                   1.61% / 1.58%
+Port register skew          29.8 ps                         30.2 ps (limit 45.5 ps)
+Clock slew at registers     35.7 ps                         37.7 ps (limit 60 ps)
+Placed cells of the top     77,038                          78,388
+==========================  ==============================  ==============================
+
+The project's own checks on top-38's routed netlists, with tile-10's, pass but for the
+strip's crossings:
+
+- ``make flat-timing`` on the whole run's netlist and parasitics: setup +6.6 ps, hold
+  +16.1 ps at the slow corner and +1.1 ps at the fast corner, all 320,761 drivers annotated.
+- ``make scan-sim-top xsim-top``: 62 of 62 chains, no checked output unknown after reset.
+- ``make power-check ir-check`` (100% of 302,100 cells annotated in each run): idle 3.922 mW
+  against sustained 114.023 mW, 3.4%; peak 140.46 mW; drop at that power 1.33% at most at
+  any placement, 1.75% on VDD and 1.67% on VSS at the top's own worst point.
+- ``make check-floorplan-top-final``: crossings 64.1% at the centre cut and 74.5% at the most
+  crowded cut, against 60%; channels, pins, SLVT (8.5%), keep-outs and scan pass.
+
+``make ir-maps`` drew each rail's drop from this run and tile-10's
+(``runs/img/ir_rfe_top_VDD_top38.png`` and its neighbours): every placement sums to 1.69% at
+most, 2.11% at 1.25 times peak-load power.
+
+.. image:: img/ir_rfe_top_VDD_top38.png
+   :width: 640
+
+.. image:: img/rfe_top_units.png
+   :width: 640

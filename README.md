@@ -9,43 +9,45 @@ clusters' SRAM banks through a request and a response crossbar, and feeds its fi
 with block records and attribute beats. The design has two levels: `rfe_tile`, hardened once
 and placed eight times, and `rfe_top`.
 
-![The routed top by unit (run top-35): the strip's link buffers, distribution, crossbars and control above the eight tiles, with the channels between them](runs/img/rfe_top_units.png)
+![The routed top by unit (run top-38): the strip's link buffers, distribution, crossbars and control above the eight tiles, with the channels between them](runs/img/rfe_top_units.png)
 
 **Both levels are signed off.** `rfe_tile` passed its whole sign-off run as tile-10 (27
-checks) and `rfe_top` as top-35 (29 checks, `levels` among them), each with power and drop
+checks) and `rfe_top` as top-38 (29 checks, `levels` among them), each with power and drop
 judged over the peak run's steady window. Both runs read the design, bench and sign-off
-settings of commit b5bfac7, which stayed the same up to commit dd95279, whose flow built
-top-35's layout. The tile's GDS is tile-8's, built from the sources of commit 120208a. The figures below come from those runs
-and from the project's own checks on their routed netlists, recorded in
-[runs/](runs/README.rst). The RTL is frozen at commit d6f64d0, with one later change that
-the specification lists. Two of the project's own checks still fail, and
-[signoff/pending](signoff/pending) lists them: the strip's crossings and flat timing (see
-Open).
+settings of commit b5bfac7, which stayed the same up to commit 4790ef2, whose flow built
+top-38's layout. The tile's GDS is tile-8's, built from the sources of commit 120208a. The
+figures below come from those runs and from the project's own checks on their routed
+netlists (flat timing, scan shift, four-state reset, floorplan and scan, idle against
+sustained power, and the drop at every placement), recorded in [runs/](runs/README.rst);
+the documents of later commits describe them. The RTL is frozen at commit d6f64d0, with one
+later change that the specification lists. One of the project's own checks still fails,
+the strip's crossings, and [signoff/pending](signoff/pending) lists it with the hand-off
+views' timing difference from flat timing (see Open).
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 909 ps | no negative slack | tile +18.0 ps, top +19.0 ps (sign-off); flat -15.0 ps on four tile scan outputs, fails | tile-10, top-35 |
-| Hold at SS and FF | no negative slack | tile +8.8 ps, top +6.5 ps (sign-off); flat +5.2 ps at SS, -6.0 ps at FF on 34 record inputs, fails | tile-10, top-35 |
-| Uncertainty | setup 27 ps, hold 8 ps | in the constraints of both modes; sign-off's sdc check passes at both levels | tile-10, top-35 |
-| Port budgets | records 455 ps, requests 410 ps, responses 410 ps, fine-rasterizer links 365 ps, APB 5 ns | constrained from the mean clock arrival, timed by sign-off at both levels | tile-10, top-35 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 909 ps | no negative slack | tile +18.0 ps, top +21.9 ps (sign-off); flat +6.6 ps | tile-10, top-38 |
+| Hold at SS and FF | no negative slack | tile +8.8 ps, top +7.2 ps (sign-off); flat +16.1 ps at SS, +1.1 ps at FF | tile-10, top-38 |
+| Uncertainty | setup 27 ps, hold 8 ps | in the constraints of both modes; sign-off's sdc check passes at both levels | tile-10, top-38 |
+| Port budgets | records 455 ps, requests 410 ps, responses 410 ps, fine-rasterizer links 365 ps, APB 5 ns | constrained from the mean clock arrival, timed by sign-off at both levels and flat | tile-10, top-38 |
 | Tile utilization | 58% | 57.7% placed (judged), 61.1% routed after the tree and 1,416 hold buffers | tile-8 |
-| Top channels | at most 12 um | widest 11.18 um | top-35 |
-| Outline | 3:2; tile at most 8,100 um2, top at most 117,400 um2 | tile 89.91 um square, 8,083.8 um2; top 414.72 x 276.48 um, 114,661.8 um2 | tile-10, top-35 |
-| SLVT share | at most 32% of cells at each level | tile 12.0%, top 8.3% of its cells, routed | tile-8, top-35 |
-| Static IR drop | 3% per rail at 1.25 x peak power (0.6% tile, 1.8% top) | sign-off at peak-load power: tile 0.26% VDD, 0.28% VSS; top 1.61% VDD, 1.58% VSS. The project's check at the peak run's 140.5 mW: every placement 1.33% at most, the top's own worst point 1.75% VDD and 1.67% VSS | tile-10, top-35 |
-| Idle power | at most 15% of the sustained workload's | 3.918 mW idle against 114.003 mW sustained, 3.4% (gate-level runs of the routed netlists, 100% of 300,750 cells annotated) | top-35 with tile-10 |
-| Peak-load power | for the drop analysis | sign-off over the peak window: tile 13.38 mW, top 139.05 mW with its tiles; the project's peak run 140.48 mW | tile-10, top-35 |
-| Port register skew | within 5% of the period of the mean arrival | tile passes; top 29.8 ps at most (limit 45.5 ps) | tile-10, top-35 |
+| Top channels | at most 12 um | widest 11.18 um | top-38 |
+| Outline | 3:2; tile at most 8,100 um2, top at most 117,400 um2 | tile 89.91 um square, 8,083.8 um2; top 414.72 x 276.48 um, 114,661.8 um2 | tile-10, top-38 |
+| SLVT share | at most 32% of cells at each level | tile 12.0%, top 8.5% of its cells, routed | tile-8, top-38 |
+| Static IR drop | 3% per rail at 1.25 x peak power (0.6% tile, 1.8% top) | sign-off at peak-load power: tile 0.26% VDD, 0.28% VSS; top 1.61% VDD, 1.58% VSS; each placement 1.69% at most (2.11% at 1.25 x). The project's check at the peak run's 140.46 mW: every placement 1.33% at most, the top's own worst point 1.75% VDD and 1.67% VSS | tile-10, top-38 |
+| Idle power | at most 15% of the sustained workload's | 3.922 mW idle against 114.023 mW sustained, 3.4% (gate-level runs of the routed netlists, 100% of 302,100 cells annotated) | top-38 with tile-10 |
+| Peak-load power | for the drop analysis | sign-off over the peak window: tile 13.38 mW, top 139.04 mW with its tiles; the project's peak run 140.46 mW | tile-10, top-38 |
+| Port register skew | within 5% of the period of the mean arrival | tile passes; top 30.2 ps at most (limit 45.5 ps) | tile-10, top-38 |
 | Sustained throughput | at least 4 attribute beats per cycle | 5.19 on the RTL | `+test=sustained` |
 | Fetch round trip | at most 7 cycles without bank time | 5 by construction; the bench bounds beat latency | `+test=wake` |
-| Mutants caught | 26 of 30 over all modules, 14 of 20 in control logic | top 28 of 30 and 19 of 20; tile 30 of 30 and 20 of 20 | top-35, tile-10 |
-| Coverage | 90% of lines and branches | passes at both levels | top-35, tile-10 |
-| Scan | chains of about 1,000 flops at most, one clock each | tile 6 chains of 969 or 970; top 13 on `clk` and 1 on `pclk`; all 62 shift in the routed netlists | tile-8, top-35 |
-| Cells | planned tile 26,000, top 43,000; sign-off allows 1.5 times | tile 23,966 synthesized (27,964 placed); top 43,024 synthesized (42,983 without buffers and ties; 77,038 placed) | tile-10, top-35 |
-| Strip wires | below 60% of the strip's tracks | 64.1% at the centre cut and 74.2% at the most crowded cut of the routed top, fails | top-35 |
-| Routing | no overflow, no violation | top 297 tracks over in global routing, no router violation at either level | tile-8, top-35 |
+| Mutants caught | 26 of 30 over all modules, 14 of 20 in control logic | top 28 of 30 and 19 of 20; tile 30 of 30 and 20 of 20 | top-38, tile-10 |
+| Coverage | 90% of lines and branches | passes at both levels | top-38, tile-10 |
+| Scan | chains of about 1,000 flops at most, one clock each | tile 6 chains of 969 or 970; top 13 on `clk` of 940 or 941 and 1 on `pclk` of 245; all 62 shift in the routed netlists | tile-8, top-38 |
+| Cells | planned tile 26,000, top 43,000; sign-off allows 1.5 times | tile 23,966 synthesized (27,964 placed); top 43,024 synthesized (42,983 without buffers and ties; 78,388 placed) | tile-10, top-38 |
+| Strip wires | below 60% of the strip's tracks | 64.1% at the centre cut and 74.5% at the most crowded cut of the routed top, fails | top-38 |
+| Routing | no overflow, no violation | top 297 tracks over in global routing, no router violation at either level | tile-8, top-38 |
 
 ## Using the repository
 
@@ -98,18 +100,20 @@ results to live elsewhere.
 
 ## Open
 
-- The strip's crossings are 64.1% of its tracks at the centre cut and 74.2% at the most
-  crowded cut (top-35), against 60%. The records, requests and responses cross at the plan's
+- The strip's crossings are 64.1% of its tracks at the centre cut and 74.5% at the most
+  crowded cut (top-38), against 60%. The records, requests and responses cross at the plan's
   figure; the excess is the map's distribution copies and the crossbars' control, whose
   guide straddles the centre cut. The strip cannot grow within the outline goal and the
-  12 um channel limit (top-34). See [runs/top_route.rst](runs/top_route.rst).
-- Flat timing of top-35 fails by 15.0 ps of setup on four tile scan outputs and 6.0 ps of
-  hold on 34 record inputs. It counts the port budgets from the mean arrival over the
-  registers of both levels, 6.0 ps before the top's own mean, which sign-off uses.
+  12 um channel limit (top-34), and guiding the distribution under its clusters' pins
+  reached 60.7% and 69.4% placed at twice the slack to repair (top-39). See
+  [runs/top_route.rst](runs/top_route.rst).
+- The hand-off views time the worst path through the top 11.7 ps more optimistically than
+  flat timing (18.3 against 6.6 ps of setup), over the read-back check's 10 ps margin
+  (`make handoff-check` fails on that item; pins, netlists and views otherwise agree).
 - The tile's 1,416 hold buffers have known causes (record and configuration inputs timed
   from the mean arrival with no minimum delay, scan hops across clock gates, and padding of
   endpoints that already met the margin). A trial tile cut them to 479; it is not taken
   into the released tile (see [runs/tile_route.rst](runs/tile_route.rst)).
-- The tile's GDS (tile-8) predates later edits of the shared scan-stitch and clock-tree
-  scripts, so a tile rebuilt from this commit is not the signed-off one. `make signoff`
-  from an empty build folder has not been run, and no release run exists.
+- The tile's GDS (tile-8) predates later edits of the scan-stitch and clock-tree scripts
+  that both levels share, so a tile rebuilt from this commit is not the signed-off one.
+  `make signoff` from an empty build folder has not been run, and no release run exists.
