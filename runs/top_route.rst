@@ -820,3 +820,24 @@ most, 2.11% at 1.25 times peak-load power.
 
 .. image:: img/rfe_top_units.png
    :width: 640
+
+Hand-off views of top-38
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-views`` gathered both levels' GDS, netlists, LEF, Liberty views (slow,
+typical and fast, each written in a session of its own), sign-off's SPEF of each corner and
+the SDC of each mode, with a manifest of SHA-256 and commit, and ``make handoff-check`` read
+them back. Every pin of each LEF and each Liberty view matches a port of its netlist in name
+and direction (493 at the tile, 3,419 at the top), the top's netlist links with eight tiles
+whose every connection meets a LEF pin, and every loaded driver is annotated. The top timed
+from the tile's views in OpenSTA against flat timing::
+
+    FAIL setup: views 18.3 ps against flat 6.6 ps through the top (+11.7 ps), flat WNS 6.6 ps, margin 10.0 ps
+    PASS hold: views 16.3 ps against flat 16.1 ps through the top (+0.2 ps), flat WNS 16.1 ps, margin 10.0 ps
+    PASS hold: views 7.2 ps against flat 1.1 ps through the top (+6.1 ps), flat WNS 1.1 ps, margin 10.0 ps
+    HANDOFF CHECK FAIL
+
+The worst setup path in flat timing runs from tile 6's last scan flop to ``scan_out[37]``.
+The views count the port budgets from the top's own mean arrival, 6.0 ps after the mean over
+both levels' registers that flat timing uses, and the rest of the difference lies in the
+tile's view of that output. The check's margin stays at 10 ps and the item is listed.
