@@ -77,7 +77,7 @@ the failing cases of the gate-level and flat timing checks, and the early sign-o
 both levels from an empty build folder.
 
 The project needs the `signoff` command, which is the project's sign-off; OpenROAD-flow-scripts
-at `$FLOW_HOME`; Verilator; KLayout; and the team's synthesis, place-and-route, simulation and
+at `$FLOW_HOME`; Verilator; KLayout; Python 3 with matplotlib for the drop maps and layout pictures; and the team's synthesis, place-and-route, simulation and
 equivalence tools, which [tools/README.rst](tools/README.rst) names with their versions and
 the steps they run. Make `build/` a link to a folder outside the checkout if you want the
 results to live elsewhere.
