@@ -28,6 +28,7 @@ help:
 	@echo "make ci              everything that CI runs"
 	@echo "make signoff         both levels from an empty build folder to GDS, their sign-off runs and the project's checks"
 	@echo "make signoff-dry     the steps of make signoff listed, none run"
+	@echo "                     (SIGNOFF_ALL_RELEASE=1: release runs; SIGNOFF_ALL_RECORD=1: figures to runs/signoff.csv)"
 	@echo "make handoff         GDS, netlist, SPEF, SDC, LEF and Liberty of both levels in build/handoff"
 	@echo "make handoff-views   the same views gathered from the builds as they stand, building nothing"
 	@echo "make handoff-check   the views read back: pins against the netlists, the top timed from the tile's views"

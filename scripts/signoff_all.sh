@@ -10,6 +10,8 @@ unset MAKEFLAGS MFLAGS MAKELEVEL
 LOGS=${SIGNOFF_ALL_LOGS:-build/signoff_all}
 DRY=${SIGNOFF_ALL_DRY:-0}
 CLEAN=${SIGNOFF_ALL_CLEAN:-0}
+RECORD=${SIGNOFF_ALL_RECORD:-0}
+RELEASE=${SIGNOFF_ALL_RELEASE:-0}
 MAKE_CMD=${MAKE:-make}
 SIGNOFF_CMD=${SIGNOFF:-signoff}
 LAYOUT_THREADS=${SIGNOFF_ALL_LAYOUT_THREADS:-8}
@@ -27,6 +29,14 @@ declare -A LIMIT=(
 )
 
 declare -A PIDS=()
+
+# Options of the sign-off runs
+# SIGNOFF_ALL_RELEASE=1 makes both sign-off steps release runs, which apply the
+# release bars. SIGNOFF_ALL_RECORD=1 writes their figures to runs/signoff.csv,
+# which then differs from the commit and is committed after the run.
+SIGNOFF_OPTS=()
+[ "$RELEASE" = 1 ] && SIGNOFF_OPTS+=(--release)
+[ "$RECORD" = 1 ] && SIGNOFF_OPTS+=(--record)
 
 say() {
   echo "signoff-all $(date +%H:%M:%S) $*"
@@ -135,6 +145,7 @@ fi
 rm -rf "$LOGS"
 mkdir -p "$LOGS"
 say "logs in $LOGS$([ "$DRY" = 1 ] && echo ', dry run: commands are listed, not run')"
+say "sign-off options: ${SIGNOFF_OPTS[*]:-none}"
 trap stop_steps INT TERM
 begin=$SECONDS
 
@@ -151,7 +162,7 @@ fi
 
 # Build the top while the tile is signed off and checked
 tile_chain() {
-  run_step --signoff tile_signoff "$SIGNOFF_CMD" run signoff/rfe_tile.toml
+  run_step --signoff tile_signoff "$SIGNOFF_CMD" run signoff/rfe_tile.toml "${SIGNOFF_OPTS[@]}"
   run_step tile_floorplan "$MAKE_CMD" check-floorplan-tile-final
 }
 
@@ -176,7 +187,7 @@ top_checks() {
 if passed top_build; then
   run_step bumps cmp "$BUMPS_BUILT" "$BUMPS_FILE"
   start_chain top_checks top_checks
-  run_step --signoff top_signoff "$SIGNOFF_CMD" run signoff/rfe_top.toml
+  run_step --signoff top_signoff "$SIGNOFF_CMD" run signoff/rfe_top.toml "${SIGNOFF_OPTS[@]}"
   wait_chain top_checks
 else
   for name in bumps top_signoff top_floorplan scan_sim xsim; do
