@@ -33,7 +33,14 @@ declare -A PIDS=()
 # Options of the sign-off runs
 # SIGNOFF_ALL_RELEASE=1 makes both sign-off steps release runs, which apply the
 # release bars. SIGNOFF_ALL_RECORD=1 writes their figures to runs/signoff.csv,
-# which then differs from the commit and is committed after the run.
+# which then differs from the commit and is committed after the run. A release
+# run compares its figures with that record and cannot write one, so the two
+# options are refused together.
+if [ "$RELEASE" = 1 ] && [ "$RECORD" = 1 ]; then
+  echo "signoff-all: a release run compares with the record and cannot write it; record in a run of its own first."
+  echo "SIGNOFF-ALL FAIL: SIGNOFF_ALL_RELEASE and SIGNOFF_ALL_RECORD together"
+  exit 1
+fi
 SIGNOFF_OPTS=()
 [ "$RELEASE" = 1 ] && SIGNOFF_OPTS+=(--release)
 [ "$RECORD" = 1 ] && SIGNOFF_OPTS+=(--record)
