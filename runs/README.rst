@@ -538,3 +538,65 @@ uncertainties; before the clock tree, clocks are ideal and hold is only indicati
      - not run
      - 43,024 synthesized
      - `top_route.rst <top_route.rst>`_
+   * - tile-11
+     - rfe_tile
+     - release 1.0: rebuilt from an empty build folder by ``make signoff`` (layout equal to
+       tile-8's), whole sign-off run with ``--record``: SIGNOFF PASS
+     - +18.0 (sign-off)
+     - 0
+     - +8.8 (sign-off)
+     - 0 (router)
+     - 0
+     - 23,966 synthesized, 27,964 placed
+     - `release.rst <release.rst>`_
+   * - top-40
+     - rfe_top
+     - release 1.0: rebuilt by ``make signoff`` (layout equal to top-38's), whole sign-off run
+       with ``--record``: SIGNOFF PASS; strip crossings fail the project's check
+     - +21.9 (sign-off); flat +6.6
+     - 0
+     - +7.2 (sign-off); flat +1.1 at FF
+     - 297, 0 router violations
+     - 0
+     - 43,024 synthesized, 78,388 placed
+     - `release.rst <release.rst>`_
+   * - tile-12
+     - rfe_tile
+     - release 1.0: ``signoff run --release`` on tile-11's build: SIGNOFF PASS
+     - +18.0 (sign-off)
+     - 0
+     - +8.8 (sign-off)
+     - 0 (router)
+     - 0
+     - as tile-11
+     - `release.rst <release.rst>`_
+   * - top-41
+     - rfe_top
+     - release 1.0: ``signoff run --release`` on top-40's build: SIGNOFF PASS
+     - +21.9 (sign-off)
+     - 0
+     - +7.2 (sign-off)
+     - 297, 0 router violations
+     - 0
+     - as top-40
+     - `release.rst <release.rst>`_
+   * - tile-13
+     - rfe_tile
+     - trial, not released: the hold-buffer cut, sign-off's slack, clocks and sdc checks
+     - +17.8 (sign-off)
+     - 0
+     - +2.0 (sign-off)
+     - 0 (router)
+     - not run
+     - 468 hold buffers
+     - `tile_route.rst <tile_route.rst>`_
+   * - top-42
+     - rfe_top
+     - trial, not released: the top on tile-13's views, sign-off's slack check
+     - -5.5 (sign-off)
+     - -25
+     - not recorded
+     - not recorded
+     - not run
+     - 12,904 hold buffers inserted
+     - `tile_route.rst <tile_route.rst>`_

@@ -218,3 +218,33 @@ On that trial tile, sign-off's slack, sdc and clocks checks passed (hold +3.05 p
 and views, and with them every top run and both whole sign-off runs, which did not fit this
 round. Grouping the scan order by clock gate would save about 100 more. The routed tile's
 utilization, now reported beside the placed figure that the check judges, stays at 61.1%.
+
+tile-13 and top-42: the cut through both levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same change was then built through both levels in a scratch copy of commit 5ceb2dc,
+beside release 1.0's sign-off (``make tile-final tile-abstract top-final`` at four threads,
+then ``signoff run --only parasitics,slack,clocks,sdc`` on the tile, which passed, and
+``--only parasitics,slack,clocks`` on the top, stopped once its slack check had failed and
+before its clocks check ended; flat timing was not run on the trial):
+
+==========================  ==========================  ==========================
+Figure                      tile-11 and top-40          tile-13 and top-42 (trial)
+==========================  ==========================  ==========================
+Tile hold buffers inserted  1,416                       468
+Top hold buffers inserted   16,650                      12,904
+Tile setup / hold           +18.0 / +8.8 ps             +17.8 / +2.0 ps
+Top setup at SS             +21.9 ps                    -5.5 ps, 12 endpoints
+==========================  ==========================  ==========================
+
+The tile's cut holds and frees 948 buffers, and the top inserts 3,746 fewer, since the tile's
+views now ask less hold of the inputs that the top's registers drive. The top's placement
+moved with the new views, and sign-off's slack check failed on 12 record-input endpoints of
+the top's own link buffers (``rec_data[823]`` to ``g_cluster[5].u_link_in.captured_box[13]``,
+-5.5 ps; 25 ps in all), which the top's repair did not reach. Each of the five worst paths in
+sign-off's report runs from a record input through three to seven of the top's hold buffers
+(``hold34735`` and its neighbours on ``rec_data[823]``), which the routed repair put in for
+the record inputs' flat-timing hold margin, so setup and that margin now meet on these
+inputs. Taking the cut in needs another
+closure pass of the top and new whole sign-off runs of both levels, so release 1.0 keeps the
+tile's constraints and its 1,416 buffers.

@@ -818,7 +818,7 @@ most, 2.11% at 1.25 times peak-load power.
 .. image:: img/ir_rfe_top_VDD_top38.png
    :width: 640
 
-.. image:: img/rfe_top_units.png
+.. image:: img/rfe_top_units_top38.png
    :width: 640
 
 Hand-off views of top-38

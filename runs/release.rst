@@ -1,0 +1,191 @@
+Release 1.0
+===========
+
+Release 1.0 is commit 5ceb2dc. From a clean clone of that commit, with ``build/`` a link to an
+empty folder outside the checkout, ``SIGNOFF_ALL_RECORD=1 make signoff`` ran once and built both
+levels from the RTL to GDS, signed each off with ``--record`` and ran the project's own checks
+on the routed netlists (runs tile-11 and top-40). The release runs,
+``signoff run signoff/rfe_tile.toml --release`` and then ``signoff run signoff/rfe_top.toml
+--release`` (runs tile-12 and top-41), followed in the same checkout on the same build. The
+checkout had no change to a tracked file at any point: the recorded figures equalled those in
+``runs/signoff.csv``, so the record left the file as committed. Sign-off is version 1.6d.
+
+One earlier start on the same commit asked for release runs and a record together
+(``SIGNOFF_ALL_RELEASE=1 SIGNOFF_ALL_RECORD=1``). Its tile sign-off stopped at once with
+``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your
+own``, and that start was stopped three minutes in, its build folder emptied and the run
+above started afresh. ``make signoff`` now refuses the two options together.
+
+make signoff
+------------
+
+The run ended ``SIGNOFF-ALL FAIL: top_floorplan`` after 129.5 minutes, on the one check that
+stays open, the strip's crossings::
+
+    Step             Result                                         Minutes
+    checkout         PASS                                               0.0
+    tile_build       PASS                                               2.6
+    tile_views       PASS                                               0.1
+    tile_signoff     PASS                                              18.7
+    tile_floorplan   PASS                                               0.1
+    top_build        PASS                                              21.9
+    bumps            PASS                                               0.0
+    top_signoff      PASS                                              98.2
+    top_floorplan    FAIL exit 2                                        0.5
+    scan_sim         PASS                                               0.1
+    xsim             PASS                                               0.0
+    flat_timing      PASS                                               0.9
+    power_sim        PASS                                               5.3
+    power_check      PASS                                               0.7
+    ir_check         PASS                                               0.8
+    total                                                             129.5
+
+    SIGNOFF-ALL FAIL: top_floorplan
+
+The top's sign-off ran beside a trial build of both levels (see the tile's hold buffers in
+``tile_route.rst``), which took it from 90 to 98 minutes.
+
+The rebuilt layouts equal the ones signed off before. The routed DEF of each level, read
+without its header lines, equals tile-8's and top-38's line for line, and the routed netlists
+are the same files, so the later edits of the scan-stitch and clock-tree scripts that both
+levels share did not change the tile. Sign-off's figures of tile-11 and top-40 equal those of
+tile-10 and top-38 in every digit that ``runs/signoff.csv`` holds.
+
+tile-11 (``signoff run signoff/rfe_tile.toml --record``, 18.7 minutes)::
+
+    PASS  bench       14 of 14     PASS  gatesim     22 of 22     PASS  mutants      2 of 2
+    PASS  slack       36 of 36     PASS  power        3 of 3     PASS  ir           2 of 2
+    PASS  clocks      10 of 10     PASS  drc          3 of 3     PASS  lvs          7 of 7
+    SIGNOFF PASS rfe_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt,
+    levels, faults, record
+
+    power   total: 13.38 mW on the run test=peak, mode func, corner TT
+    ir      drop/VDD: 0.26129 % (at most 0.6), 1.83 mV at clkbuf_leaf_8__05817_ (31.752, 35.91)
+    ir      drop/VSS: 0.27586 % (at most 0.6), 1.93 mV at clkbuf_leaf_58__05817_ (47.844, 76.68)
+    clocks  port_skew/func/SS/clk: 0.011592 ns (at most 0.04545); 0 of 1421 port registers over
+    mutants all: 30 of 30 caught; control: 20 of 20 caught
+    figures: setup_slack_ns=0.018012 hold_slack_ns=0.008843 power_mw=13.379
+
+top-40 (``signoff run signoff/rfe_top.toml --record``, 98.2 minutes)::
+
+    PASS  slack       45 of 45     PASS  clocks      16 of 16     PASS  power        4 of 4
+    PASS  ir           2 of 2      PASS  drc          3 of 3     PASS  lvs          7 of 7
+    PASS  levels       1 of 1      PASS  goals        2 of 2     PASS  mutants      2 of 2
+    SIGNOFF PASS rfe_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+    slack   setup/func/SS: 0.021874 ns, rec_data[695] to g_cluster[4].u_link_in.captured_box[13]
+    slack   hold/func/FF: 0.007179 ns, u_fetch_xbar.u_arbiter.g_queue[6].entry_bank[0][0] to
+            u_record_xbar.u_control.token[22] (SI)
+    power   total: 139 mW on the run test=peak, mode func, corner TT
+            note: each rfe_tile counts with the 13.38 mW of its own run
+    ir      drop/VDD: 1.6111 % (at most 1.8), 11.3 mV at _39158_ (275.805, 212.49)
+    ir      drop/VSS: 1.5789 % (at most 1.8), 11.1 mV at clkbuf_leaf_25__12692_ (248.022, 252.18)
+    clocks  port_skew/func/SS/clk: 0.030245 ns (at most 0.04545); 0 of 6416 port registers over
+    clocks  slew/func/TT: 37.701 ps (at most 60); 0 of 12473 pins over
+    mutants all: 28 of 30 caught; control: 19 of 20 caught
+    goals   die_area_um2: 1.1466e+05 (at most 1.174e+05); sustained 5.19 beats a cycle (at least 4)
+    figures: setup_slack_ns=0.021874 hold_slack_ns=0.007179 power_mw=139.04
+
+The project's own checks on the same routed netlists and sign-off's parasitics:
+
+- Flat timing (``make flat-timing``): setup +6.6 ps and hold +16.1 ps at the slow corner, hold
+  +1.1 ps at the fast corner; all 320,761 drivers annotated; FLAT TIMING PASSED.
+- Scan shift (``make scan-sim-top``): 62 of 62 chains shift their length with the resets low
+  and high, the longest 970 flops.
+- Four-state reset (``make xsim-top``): no checked output unknown in 486 ``clk`` and 46
+  ``pclk`` cycles and 10 APB reads after two ``pclk`` edges of reset.
+- Power (``make power-check``, each run alone, 100.00% of 302,100 cells annotated in each):
+  idle 3.922 mW against sustained 114.023 mW, 3.4% (limit 15%); peak 140.459 mW.
+- Drop at every placement (``make ir-check``) at the peak run's power: 1.325% at most at a
+  placement (``u_tile7``, VDD; 1.657% at 1.25 times), the top's own worst point 1.748% on VDD
+  and 1.67% on VSS; IR CHECK PASS.
+- Floorplan and scan of the routed layouts (``make check-floorplan-tile-final
+  check-floorplan-top-final``): the tile passes; the top passes channels (widest 11.18 um),
+  pins, orientation, keep-outs, SLVT (8.5%) and scan, and fails the strip's crossings::
+
+      FAIL bisection: cut between columns 1 and 2 at x = 207.4 um: 2837 nets, 64.1% of 4423 tracks on M2,M4,M6 in a strip of 75.3 um, bound 60.0%
+      FAIL bisection: most crowded cut at x = 262.0 um: 3297 nets, 74.5% of 4423 tracks on M2,M4,M6 in a strip of 75.3 um, bound 60.0%
+
+The failing check is listed in ``signoff/pending`` (``strip_bisection_placed``) with the three
+attempts that did not meet it; see ``top_route.rst``.
+
+Release runs
+------------
+
+tile-12 (``signoff run signoff/rfe_tile.toml --release``, 20 minutes) applied the release
+bars on tile-11's build, and its record check compared 24 figures with ``runs/signoff.csv``::
+
+    PASS  slack       36 of 36     PASS  mutants      2 of 2     PASS  record      24 of 24
+    PASS  power        3 of 3      PASS  ir           2 of 2     PASS  drc          3 of 3
+    SIGNOFF PASS rfe_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt,
+    levels, faults
+
+    mutants all: 30 of 30 caught; control: 20 of 20 caught
+
+top-41 (``signoff run signoff/rfe_top.toml --release``, 92 minutes) followed on top-40's
+build. Its ``levels`` check read tile-12's report, and its record check compared 24 figures::
+
+    PASS  slack       45 of 45     PASS  clocks      16 of 16     PASS  record      24 of 24
+    PASS  power        4 of 4      PASS  ir           2 of 2     PASS  drc          3 of 3
+    PASS  levels       1 of 1      PASS  goals        2 of 2     PASS  mutants      2 of 2
+    SIGNOFF PASS rfe_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+    levels  rfe_tile: build/signoff/rfe_tile/report.json says PASS
+    mutants all: 28 of 30 caught; control: 19 of 20 caught
+    figures: setup_slack_ns=0.021874 hold_slack_ns=0.007179 power_mw=139.04
+
+Both release runs give every figure of tile-11 and top-40 again. The strip's crossings are
+judged by the project's floorplan check, not by the sign-off command, so the release runs pass
+while ``make signoff`` fails on them.
+
+Hand-off views
+--------------
+
+``make top-abstract`` wrote the top's LEF and its slow, typical and fast Liberty views from
+top-40's routed database, each corner in a session of its own, and ``make handoff-views``
+gathered both levels' views from the build into ``build/handoff/rfe_tile`` and
+``build/handoff/rfe_top``: GDS, routed netlist, LEF, three Liberty views, the SPEF of sign-off's
+SS, TT and FF extraction (one set of RC rules serves the three, so the three files are equal),
+and the SDC of the ``func`` and ``shift`` modes. Each folder's ``MANIFEST.tsv`` gives every
+file's SHA-256, size, source and the commit, 5ceb2dc with a clean working tree; for example::
+
+    rfe_top.gds   3422c6464a986ae6595636e4fc64096534b7edb46a1aa3aa33f93d2baa13ca67   189889132
+    rfe_top.v     39fb0902b0871aefd3cc7d082e136f428954f81f90539d16a2f3eaf4cf80ebdb    10190687
+    rfe_top.lef   f93ca49c58dbf547a43bf9eccd31caf22a91cebabd1c6d54a7d64af4e4c9733a      554422
+
+``make handoff-check`` read them back with OpenROAD and OpenSTA. Every pin of each LEF and of
+each Liberty view matches a port of its netlist in name and direction (493 at the tile,
+3,419 at the top), the top's netlist links with eight copies of the tile's LEF, whose every
+connection meets a pin, and every loaded driver is annotated. Timed from the tile's views
+against flat timing of the same netlists::
+
+    FAIL setup: views 18.3 ps against flat 6.6 ps through the top (+11.7 ps), flat WNS 6.6 ps, margin 10.0 ps
+    PASS hold: views 16.3 ps against flat 16.1 ps through the top (+0.2 ps), flat WNS 16.1 ps, margin 10.0 ps
+    PASS hold: views 7.2 ps against flat 1.1 ps through the top (+6.1 ps), flat WNS 1.1 ps, margin 10.0 ps
+    HANDOFF CHECK FAIL
+
+The figures equal those of top-38's read-back, and the difference keeps the cause recorded
+there (``top_route.rst``): the views count the port budgets from the top's own mean arrival,
+6.0 ps after the mean over both levels' registers that flat timing uses. The item stays in
+``signoff/pending`` (``handoff_views_timing``).
+
+Drop maps
+---------
+
+``make ir-maps`` drew each rail of both levels from top-40's and tile-11's sign-off runs
+(``runs/img/ir_rfe_top_VDD_top40.png``, ``ir_rfe_top_VSS_top40.png``,
+``ir_rfe_tile_VDD_top40.png`` and ``ir_rfe_tile_VSS_top40.png``) and printed the table of
+``doc/integration.rst``: every placement sums to 1.691% at most (``u_tile6``, VDD; 2.114% at
+1.25 times peak-load power), and the top's own worst points are 1.611% on VDD and 1.579% on
+VSS. The table equals top-38's.
+
+.. image:: img/ir_rfe_top_VDD_top40.png
+   :width: 640
+
+.. image:: img/ir_rfe_top_VSS_top40.png
+   :width: 640
+
+The routed top by unit (``scripts/layout_picture.py --run top-40``):
+
+.. image:: img/rfe_top_units.png
+   :width: 640
