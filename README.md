@@ -9,45 +9,49 @@ clusters' SRAM banks through a request and a response crossbar, and feeds its fi
 with block records and attribute beats. The design has two levels: `rfe_tile`, hardened once
 and placed eight times, and `rfe_top`.
 
-![The routed top by unit (run top-38): the strip's link buffers, distribution, crossbars and control above the eight tiles, with the channels between them](runs/img/rfe_top_units.png)
+![The routed top by unit (run top-40, release 1.0): the strip's link buffers, distribution, crossbars and control above the eight tiles, with the channels between them](runs/img/rfe_top_units.png)
 
-**Both levels are signed off.** `rfe_tile` passed its whole sign-off run as tile-10 (27
-checks) and `rfe_top` as top-38 (29 checks, `levels` among them), each with power and drop
-judged over the peak run's steady window. Both runs read the design, bench and sign-off
-settings of commit b5bfac7, which stayed the same up to commit 4790ef2, whose flow built
-top-38's layout. The tile's GDS is tile-8's, built from the sources of commit 120208a. The
-figures below come from those runs and from the project's own checks on their routed
-netlists (flat timing, scan shift, four-state reset, floorplan and scan, idle against
-sustained power, and the drop at every placement), recorded in [runs/](runs/README.rst);
-the documents of later commits describe them. The RTL is frozen at commit d6f64d0, with one
-later change that the specification lists. One of the project's own checks still fails,
-the strip's crossings, and [signoff/pending](signoff/pending) lists it with the hand-off
-views' timing difference from flat timing (see Open).
+**Release 1.0 is not signed off.** The `signoff` command passes both levels, but one of the
+project's own checks fails: the wires that cross the strip between the tile columns use
+64.1% of its tracks at the centre cut and 74.5% at the most crowded cut, against the
+specification's 60%, after three attempts (see Open). `make signoff` therefore ends in
+`SIGNOFF-ALL FAIL: top_floorplan`, and the block is handed off from this routed database,
+which routes with no violation.
+
+Every figure below comes from release 1.0, commit 5ceb2dc: one `make signoff` from a clean
+checkout with an empty build folder (sign-off runs tile-11 and top-40, recorded, and the
+project's own checks on their routed netlists), then `signoff run --release` on both levels
+(tile-12 and top-41) on the same build. The rebuilt layouts equal those of the earlier runs
+tile-8 and top-38 line for line, and their sign-off figures are the same. The runs are
+recorded in [runs/release.rst](runs/release.rst). The RTL is frozen at commit d6f64d0, with one
+later change that the specification lists. The notes for chip integration are
+[doc/integration.rst](doc/integration.rst), and `make handoff` writes the hand-off views to
+`build/handoff`.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 909 ps | no negative slack | tile +18.0 ps, top +21.9 ps (sign-off); flat +6.6 ps | tile-10, top-38 |
-| Hold at SS and FF | no negative slack | tile +8.8 ps, top +7.2 ps (sign-off); flat +16.1 ps at SS, +1.1 ps at FF | tile-10, top-38 |
-| Uncertainty | setup 27 ps, hold 8 ps | in the constraints of both modes; sign-off's sdc check passes at both levels | tile-10, top-38 |
-| Port budgets | records 455 ps, requests 410 ps, responses 410 ps, fine-rasterizer links 365 ps, APB 5 ns | constrained from the mean clock arrival, timed by sign-off at both levels and flat | tile-10, top-38 |
-| Tile utilization | 58% | 57.7% placed (judged), 61.1% routed after the tree and 1,416 hold buffers | tile-8 |
-| Top channels | at most 12 um | widest 11.18 um | top-38 |
-| Outline | 3:2; tile at most 8,100 um2, top at most 117,400 um2 | tile 89.91 um square, 8,083.8 um2; top 414.72 x 276.48 um, 114,661.8 um2 | tile-10, top-38 |
-| SLVT share | at most 32% of cells at each level | tile 12.0%, top 8.5% of its cells, routed | tile-8, top-38 |
-| Static IR drop | 3% per rail at 1.25 x peak power (0.6% tile, 1.8% top) | sign-off at peak-load power: tile 0.26% VDD, 0.28% VSS; top 1.61% VDD, 1.58% VSS; each placement 1.69% at most (2.11% at 1.25 x). The project's check at the peak run's 140.46 mW: every placement 1.33% at most, the top's own worst point 1.75% VDD and 1.67% VSS | tile-10, top-38 |
-| Idle power | at most 15% of the sustained workload's | 3.922 mW idle against 114.023 mW sustained, 3.4% (gate-level runs of the routed netlists, 100% of 302,100 cells annotated) | top-38 with tile-10 |
-| Peak-load power | for the drop analysis | sign-off over the peak window: tile 13.38 mW, top 139.04 mW with its tiles; the project's peak run 140.46 mW | tile-10, top-38 |
-| Port register skew | within 5% of the period of the mean arrival | tile passes; top 30.2 ps at most (limit 45.5 ps) | tile-10, top-38 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 909 ps | no negative slack | tile +18.0 ps, top +21.9 ps (sign-off); flat +6.6 ps | tile-11, top-40 |
+| Hold at SS and FF | no negative slack | tile +8.8 ps, top +7.2 ps (sign-off); flat +16.1 ps at SS, +1.1 ps at FF | tile-11, top-40 |
+| Uncertainty | setup 27 ps, hold 8 ps | in the constraints of both modes; sign-off's sdc check passes at both levels | tile-11, top-40 |
+| Port budgets | records 455 ps, requests 410 ps, responses 410 ps, fine-rasterizer links 365 ps, APB 5 ns | constrained from the mean clock arrival, timed by sign-off at both levels and flat | tile-11, top-40 |
+| Tile utilization | 58% | 57.7% placed (judged), 61.1% routed after the tree and 1,416 hold buffers | tile-11 |
+| Top channels | at most 12 um | widest 11.18 um | top-40 |
+| Outline | 3:2; tile at most 8,100 um2, top at most 117,400 um2 | tile 89.91 um square, 8,083.8 um2; top 414.72 x 276.48 um, 114,661.8 um2 | tile-11, top-40 |
+| SLVT share | at most 32% of cells at each level | tile 12.0%, top 8.5% of its cells, routed | tile-11, top-40 |
+| Static IR drop | 3% per rail at 1.25 x peak power (0.6% tile, 1.8% top) | sign-off at peak-load power: tile 0.26% VDD, 0.28% VSS; top 1.61% VDD, 1.58% VSS; each placement 1.69% at most (2.11% at 1.25 x). The project's check at the peak run's 140.46 mW: every placement 1.33% at most, the top's own worst point 1.75% VDD and 1.67% VSS | tile-11, top-40 |
+| Idle power | at most 15% of the sustained workload's | 3.922 mW idle against 114.023 mW sustained, 3.4% (gate-level runs of the routed netlists, 100% of 302,100 cells annotated) | top-40 with tile-11 |
+| Peak-load power | for the drop analysis | sign-off over the peak window: tile 13.38 mW, top 139.04 mW with its tiles; the project's peak run 140.46 mW | tile-11, top-40 |
+| Port register skew | within 5% of the period of the mean arrival | tile passes; top 30.2 ps at most (limit 45.5 ps) | tile-11, top-40 |
 | Sustained throughput | at least 4 attribute beats per cycle | 5.19 on the RTL | `+test=sustained` |
 | Fetch round trip | at most 7 cycles without bank time | 5 by construction; the bench bounds beat latency | `+test=wake` |
-| Mutants caught | 26 of 30 over all modules, 14 of 20 in control logic | top 28 of 30 and 19 of 20; tile 30 of 30 and 20 of 20 | top-38, tile-10 |
-| Coverage | 90% of lines and branches | passes at both levels | top-38, tile-10 |
-| Scan | chains of about 1,000 flops at most, one clock each | tile 6 chains of 969 or 970; top 13 on `clk` of 940 or 941 and 1 on `pclk` of 245; all 62 shift in the routed netlists | tile-8, top-38 |
-| Cells | planned tile 26,000, top 43,000; sign-off allows 1.5 times | tile 23,966 synthesized (27,964 placed); top 43,024 synthesized (42,983 without buffers and ties; 78,388 placed) | tile-10, top-38 |
-| Strip wires | below 60% of the strip's tracks | 64.1% at the centre cut and 74.5% at the most crowded cut of the routed top, fails | top-38 |
-| Routing | no overflow, no violation | top 297 tracks over in global routing, no router violation at either level | tile-8, top-38 |
+| Mutants caught | 26 of 30 over all modules, 14 of 20 in control logic | top 28 of 30 and 19 of 20; tile 30 of 30 and 20 of 20 | top-40, tile-11 |
+| Coverage | 90% of lines and branches | passes at both levels | top-40, tile-11 |
+| Scan | chains of about 1,000 flops at most, one clock each | tile 6 chains of 969 or 970; top 13 on `clk` of 940 or 941 and 1 on `pclk` of 245; all 62 shift in the routed netlists | tile-11, top-40 |
+| Cells | planned tile 26,000, top 43,000; sign-off allows 1.5 times | tile 23,966 synthesized (27,964 placed); top 43,024 synthesized (42,983 without buffers and ties; 78,388 placed) | tile-11, top-40 |
+| Strip wires | below 60% of the strip's tracks | 64.1% at the centre cut and 74.5% at the most crowded cut of the routed top, fails | top-40 |
+| Routing | no overflow, no violation | top 297 tracks over in global routing, no router violation at either level | tile-11, top-40 |
 
 ## Using the repository
 
@@ -58,7 +62,7 @@ views' timing difference from flat timing (see Open).
 | `make tile-abstract` | the tile's LEF and a Liberty view for each corner, each written in a session of its own |
 | `make top-final` | the top from synthesis to GDS with the tile's views, the tile's GDS merged in |
 | `make top-abstract` | the routed top's LEF and a Liberty view for each corner, each written in a session of its own |
-| `make signoff` | from an empty build folder: both levels to GDS, the whole sign-off run of the tile and of the top, and the project's own checks on the routed netlists, ending in one verdict line (`make signoff-dry` lists the steps) |
+| `make signoff` | from an empty build folder: both levels to GDS, the whole sign-off run of the tile and of the top, and the project's own checks on the routed netlists, ending in one verdict line (`make signoff-dry` lists the steps; `SIGNOFF_ALL_RECORD=1` records sign-off's figures, and `SIGNOFF_ALL_RELEASE=1` makes both sign-off runs release runs, which compare with a record written before) |
 | `make handoff` | GDS, netlist, SPEF, SDC, LEF and Liberty of both levels in `build/handoff`, with a manifest of SHA-256 and commit (`make handoff-views` gathers them from the builds as they stand) |
 | `make handoff-check` | the hand-off views read back: every LEF pin against its netlist, and the top timed from the tile's views against flat timing |
 | `make ir-maps` | drop maps of each rail at both levels, with each placement's own drop added, and the table of the drop at each placement |
@@ -101,19 +105,43 @@ results to live elsewhere.
 ## Open
 
 - The strip's crossings are 64.1% of its tracks at the centre cut and 74.5% at the most
-  crowded cut (top-38), against 60%. The records, requests and responses cross at the plan's
-  figure; the excess is the map's distribution copies and the crossbars' control, whose
-  guide straddles the centre cut. The strip cannot grow within the outline goal and the
-  12 um channel limit (top-34), and guiding the distribution under its clusters' pins
-  reached 60.7% and 69.4% placed at twice the slack to repair (top-39). See
-  [runs/top_route.rst](runs/top_route.rst).
+  crowded cut (top-40, as top-38), against 60%. The records, requests and responses cross at
+  the plan's figure; the excess is the map's distribution copies and the crossbars' control,
+  whose guide straddles the centre cut. Three attempts missed the bound: the restructured top
+  (top-2), the taller strip, which cannot grow within the outline goal and the 12 um channel
+  limit (top-34), and the distribution guided under its clusters' pins, which reached 60.7%
+  and 69.4% placed at twice the slack to repair (top-39). Listed in
+  [signoff/pending](signoff/pending); see [runs/top_route.rst](runs/top_route.rst).
 - The hand-off views time the worst path through the top 11.7 ps more optimistically than
   flat timing (18.3 against 6.6 ps of setup), over the read-back check's 10 ps margin
-  (`make handoff-check` fails on that item; pins, netlists and views otherwise agree).
+  (`make handoff-check` fails on that item; pins, netlists and views otherwise agree). Listed
+  in [signoff/pending](signoff/pending).
 - The tile's 1,416 hold buffers have known causes (record and configuration inputs timed
   from the mean arrival with no minimum delay, scan hops across clock gates, and padding of
-  endpoints that already met the margin). A trial tile cut them to 479; it is not taken
-  into the released tile (see [runs/tile_route.rst](runs/tile_route.rst)).
-- The tile's GDS (tile-8) predates later edits of the scan-stitch and clock-tree scripts
-  that both levels share, so a tile rebuilt from this commit is not the signed-off one.
-  `make signoff` from an empty build folder has not been run, and no release run exists.
+  endpoints that already met the margin). A trial tile cut them to 468, and the top built on
+  its views missed setup by 5.5 ps at one record input, so the cut is not in this release
+  (see [runs/tile_route.rst](runs/tile_route.rst)).
+
+## Release 1.0
+
+Commit 5ceb2dc, built once from a clean checkout with an empty build folder
+(`SIGNOFF_ALL_RECORD=1 make signoff`, 129.5 minutes), then signed off for release on the same
+build; the whole record is [runs/release.rst](runs/release.rst).
+
+| Step | Verdict | Run |
+|---|---|---|
+| `rfe_tile` sign-off | SIGNOFF PASS, 27 checks passed | tile-11 |
+| `rfe_top` sign-off | SIGNOFF PASS, 29 checks passed | top-40 |
+| `rfe_tile` release run (`signoff run --release`) | SIGNOFF PASS, 28 checks passed, the record among them | tile-12 |
+| `rfe_top` release run (`signoff run --release`) | SIGNOFF PASS, 30 checks passed, the record and the tile's release run among them | top-41 |
+| Flat timing of both levels | pass: setup +6.6 ps, hold +16.1 ps (SS) and +1.1 ps (FF) | top-40 with tile-11 |
+| Scan shift and four-state reset in the routed netlists | pass: 62 of 62 chains; no checked output unknown | top-40 with tile-11 |
+| Idle against sustained power | pass: 3.4% (limit 15%), 100% of cells annotated | top-40 with tile-11 |
+| Drop at every placement at peak power | pass: 1.33% at most, top's own worst 1.75% | top-40 with tile-11 |
+| Floorplan and scan of the tile | pass | tile-11 |
+| Floorplan and scan of the top | fail: strip crossings 64.1% and 74.5% against 60% | top-40 |
+| `make signoff` | SIGNOFF-ALL FAIL: top_floorplan | 5ceb2dc |
+| Hand-off views read back (`make handoff-check`) | HANDOFF CHECK FAIL on one item: the views read 11.7 ps more setup slack than flat timing (margin 10 ps); pins, links and hold pass | top-40 with tile-11 |
+
+The block is not signed off: the strip's crossings stay open, and the hand-off goes on from
+this routed database, whose views are described in [doc/integration.rst](doc/integration.rst).
