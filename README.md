@@ -18,7 +18,8 @@ specification's 60%, after three attempts (see Open). `make signoff` therefore e
 `SIGNOFF-ALL FAIL: top_floorplan`, and the block is handed off from this routed database,
 which routes with no violation.
 
-Every figure below comes from release 1.0, commit 5ceb2dc: one `make signoff` from a clean
+Every figure of the targets table and of the release section comes from release 1.0, commit
+5ceb2dc: one `make signoff` from a clean
 checkout with an empty build folder (sign-off runs tile-11 and top-40, recorded, and the
 project's own checks on their routed netlists), then `signoff run --release` on both levels
 (tile-12 and top-41) on the same build. The rebuilt layouts equal those of the earlier runs
@@ -118,8 +119,8 @@ results to live elsewhere.
   in [signoff/pending](signoff/pending).
 - The tile's 1,416 hold buffers have known causes (record and configuration inputs timed
   from the mean arrival with no minimum delay, scan hops across clock gates, and padding of
-  endpoints that already met the margin). A trial tile cut them to 468, and the top built on
-  its views missed setup by 5.5 ps at one record input, so the cut is not in this release
+  endpoints that already met the margin). A trial tile (tile-13) cut them to 468, and the top
+  built on its views (top-42) missed setup by 5.5 ps at one record input, so the cut is not in this release
   (see [runs/tile_route.rst](runs/tile_route.rst)).
 
 ## Release 1.0
