@@ -1,4 +1,0 @@
-# Tile before global routing
-
-# Apply the hold repair settings
-source $::env(HOLD_REPAIR_TCL)
