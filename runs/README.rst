@@ -600,3 +600,63 @@ uncertainties; before the clock tree, clocks are ideal and hold is only indicati
      - not run
      - 12,904 hold buffers inserted
      - `tile_route.rst <tile_route.rst>`_
+   * - top-43
+     - rfe_top
+     - routed, scratch build on tile-13's views: sign-off's slack check passes, flat hold at FF fails
+     - +14.5 (sign-off)
+     - 0
+     - +7.4 (sign-off); flat -13.4 at FF
+     - not recorded
+     - not run
+     - 13,118 hold buffers inserted
+     - `top_route.rst <top_route.rst>`_
+   * - top-44
+     - rfe_top
+     - routed, scratch build: sign-off's slack check fails hold by 0.3 ps, flat hold at FF fails
+     - +9.9 (sign-off)
+     - 0
+     - -0.3 (sign-off); flat -7.0 at FF
+     - not recorded
+     - not run
+     - 12,438 hold buffers inserted
+     - `top_route.rst <top_route.rst>`_
+   * - top-45
+     - rfe_top
+     - routed, scratch build with the tiles' clocks balanced: flat setup fails on two release outputs
+     - +4.2 (sign-off); flat -36.5
+     - 0 (sign-off); flat -59.0
+     - +6.3 (sign-off); flat +4.2 at FF
+     - not recorded
+     - not run
+     - 12,748 hold buffers inserted, 13 tile clock buffers
+     - `top_route.rst <top_route.rst>`_
+   * - top-46
+     - rfe_top
+     - routed, scratch build: sign-off's slack check and flat timing pass
+     - +11.2 (sign-off); flat +5.0
+     - 0
+     - +6.3 (sign-off); flat +4.2 at FF
+     - not recorded
+     - not run
+     - 12,732 hold buffers inserted
+     - `top_route.rst <top_route.rst>`_
+   * - tile-14
+     - rfe_tile
+     - whole sign-off run of commit 35fc093 (reverted), ``make signoff`` from a clean checkout: SIGNOFF PASS, recorded there only
+     - +17.8 (sign-off)
+     - 0
+     - +2.0 (sign-off)
+     - 14 tracks in global routing, 0 router violations
+     - 0
+     - 26,995 placed, 57.7% placed, 60.0% routed, 468 hold buffers
+     - `top_route.rst <top_route.rst>`_
+   * - top-47
+     - rfe_top
+     - whole sign-off run of commit 35fc093 (reverted), ``make signoff`` from a clean checkout: SIGNOFF FAIL, clocks (port register skew 75.6 ps against 45.5 ps)
+     - +11.2 (sign-off); flat +5.0
+     - 0
+     - +6.3 (sign-off); flat +4.2 at FF
+     - 152, 0 router violations
+     - 0
+     - 43,099 synthesized, 73,527 placed logic cells, 12,732 hold buffers inserted
+     - `top_route.rst <top_route.rst>`_

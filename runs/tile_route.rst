@@ -245,6 +245,13 @@ the top's own link buffers (``rec_data[823]`` to ``g_cluster[5].u_link_in.captur
 sign-off's report runs from a record input through three to seven of the top's hold buffers
 (``hold34735`` and its neighbours on ``rec_data[823]``), which the routed repair put in for
 the record inputs' flat-timing hold margin, so setup and that margin now meet on these
-inputs. Taking the cut in needs another
+inputs. Taking the cut in needed another
 closure pass of the top and new whole sign-off runs of both levels, so release 1.0 keeps the
 tile's constraints and its 1,416 buffers.
+
+The top's closure pass on the cut tile is runs top-43 to top-46 (``runs/top_route.rst``): the
+routed repair counted port budgets from the routed tree's mean arrival, as sign-off does, and
+the tiles' clock pins were balanced after the tree. The cut and those changes were committed
+(35fc093), and the whole runs on them, tile-14 and top-47, passed at the tile and failed the
+top's clocks check on 17 port registers 75.6 ps late. The three commits were reverted, and
+the tile keeps release 1.0's constraints and its 1,416 hold buffers.

@@ -119,9 +119,12 @@ results to live elsewhere.
   in [signoff/pending](signoff/pending).
 - The tile's 1,416 hold buffers have known causes (record and configuration inputs timed
   from the mean arrival with no minimum delay, scan hops across clock gates, and padding of
-  endpoints that already met the margin). A trial tile (tile-13) cut them to 468, and the top
-  built on its views (top-42) missed setup by 5.5 ps at one record input, so the cut is not in this release
-  (see [runs/tile_route.rst](runs/tile_route.rst)).
+  endpoints that already met the margin). A tile cut to 468 (tile-13) and the top's closure
+  on it (top-43 to top-46: the routed repair timed from the routed tree's mean arrival, and
+  the tiles' clocks balanced) were committed and signed off whole from a clean checkout: the
+  tile passed (tile-14), but the top failed sign-off's clocks check, with 17 port registers
+  of cluster 3's record link 75.6 ps after the mean against 45.5 ps (top-47). The commits were
+  reverted, so the layout is release 1.0's (see [runs/top_route.rst](runs/top_route.rst)).
 
 ## Release 1.0
 
