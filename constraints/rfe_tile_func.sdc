@@ -30,15 +30,25 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# Earliest input changes
+# A top flop launches every record, fetch and configuration input, and its
+# clock-to-output and route kept each at least 26.6 ps after the tile's mean
+# arrival at the fast corner in flat timing of the top (run top-32). The ready,
+# scan and test inputs come straight from the top's ports, whose delays count
+# from the mean over all registers, and a tile placement's own mean arrival lay
+# up to about 12 ps later there.
+set top_flop_min 20
+set top_port_min -12
+
 # Record link
 set record_in [get_ports {rec_data[*] rec_cluster[*]}]
 set_input_delay {*}$outside -max 545 $record_in
-set_input_delay {*}$outside -min 0 $record_in
+set_input_delay {*}$outside -min $top_flop_min $record_in
 
 # Give rec_valid the shorter budget of the root gate's enable, whose clock runs ahead of the registers,
 # and of the record queue's write enable
 set_input_delay {*}$outside -max 300 [get_ports rec_valid]
-set_input_delay {*}$outside -min 0 [get_ports rec_valid]
+set_input_delay {*}$outside -min $top_flop_min [get_ports rec_valid]
 
 set record_out [get_ports {rec_credit rec_done}]
 set_output_delay {*}$outside -max 545 $record_out
@@ -47,12 +57,12 @@ set_output_delay {*}$outside -min 0 $record_out
 # Fetch requests and responses
 set fetch_in [get_ports {freq_credit frsp_data[*]}]
 set_input_delay {*}$outside -max 545 $fetch_in
-set_input_delay {*}$outside -min 0 $fetch_in
+set_input_delay {*}$outside -min $top_flop_min $fetch_in
 
 # Give the response's valid and entry the shorter budget of the return buffer's write decode
 set response_select [get_ports {frsp_valid frsp_entry[*]}]
 set_input_delay {*}$outside -max 300 $response_select
-set_input_delay {*}$outside -min 0 $response_select
+set_input_delay {*}$outside -min $top_flop_min $response_select
 
 set fetch_out [get_ports {freq_valid freq_data[*] freq_bank[*]}]
 set_output_delay {*}$outside -max 545 $fetch_out
@@ -61,13 +71,13 @@ set_output_delay {*}$outside -min 0 $fetch_out
 # Configuration
 set config_in [get_ports {cfg_mask[*] cfg_beats[*]}]
 set_input_delay {*}$outside -max 545 $config_in
-set_input_delay {*}$outside -min 0 $config_in
+set_input_delay {*}$outside -min $top_flop_min $config_in
 
 # Fine-rasterizer links
 # Give the ready inputs the budget of the top's port and route, which leaves the skid control the rest
 set raster_in [get_ports {blk_ready attr_ready}]
 set_input_delay {*}$outside -max 475 $raster_in
-set_input_delay {*}$outside -min 0 $raster_in
+set_input_delay {*}$outside -min $top_port_min $raster_in
 
 set raster_out [get_ports {blk_valid blk_data[*] attr_valid attr_data[*]}]
 set_output_delay {*}$outside -max 545 $raster_out
@@ -76,7 +86,7 @@ set_output_delay {*}$outside -min 0 $raster_out
 # Scan
 set scan_in [get_ports {scan_en test_mode scan_in[*]}]
 set_input_delay {*}$outside -max 545 $scan_in
-set_input_delay {*}$outside -min 0 $scan_in
+set_input_delay {*}$outside -min $top_port_min $scan_in
 
 set scan_out [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -max 545 $scan_out

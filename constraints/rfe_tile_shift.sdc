@@ -31,9 +31,15 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Ports on clk
-set tile_in [get_ports {scan_en test_mode scan_in[*] rec_valid rec_data[*] rec_cluster[*] freq_credit frsp_valid frsp_entry[*] frsp_data[*] cfg_mask[*] cfg_beats[*] blk_ready attr_ready}]
+# Inputs from the top's ports may change 12 ps before the mean arrival, and
+# those launched by a top flop 20 ps after it, as in functional mode.
+set tile_in [get_ports {scan_en test_mode scan_in[*] blk_ready attr_ready}]
 set_input_delay {*}$outside -max 4000 $tile_in
-set_input_delay {*}$outside -min 0 $tile_in
+set_input_delay {*}$outside -min -12 $tile_in
+
+set top_flop_in [get_ports {rec_valid rec_data[*] rec_cluster[*] freq_credit frsp_valid frsp_entry[*] frsp_data[*] cfg_mask[*] cfg_beats[*]}]
+set_input_delay {*}$outside -max 4000 $top_flop_in
+set_input_delay {*}$outside -min 20 $top_flop_in
 
 set tile_out [get_ports {scan_out[*] rec_credit rec_done freq_valid freq_data[*] freq_bank[*] blk_valid blk_data[*] attr_valid attr_data[*]}]
 set_output_delay {*}$outside -max 4000 $tile_out

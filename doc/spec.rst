@@ -717,6 +717,18 @@ of the oldest entry, a two-way multiplexer ahead of that register's own, so that
 little logic besides a write enable. Hold on the short top-to-tile paths of the north row is
 checked at the fast corner.
 
+The earliest change at each tile input (its minimum input delay) also counts from the tile's
+mean clock arrival. A top flop launches the record, fetch and configuration inputs, and its
+clock-to-output and route kept each of them at least 26.6 ps after the tile's mean arrival at
+the fast corner in flat timing of the top (run top-32); the tile takes them to change no
+earlier than 20 ps after it. The ready, scan and test inputs come straight from the top's
+ports, whose budgets count from the mean over the top's registers, and a tile placement's own
+mean arrival lay up to about 12 ps after that; the tile takes them to change up to 12 ps
+before its mean arrival. Shift mode takes the same figures. Flat timing of each build times
+the top's flops and ports into every tile placement as they stand, so it checks both figures.
+Until run tile-13 every earliest change was taken at 0 ps, and the tile held 1,416 hold
+buffers (runs/tile_route.rst).
+
 Size and throughput
 -------------------
 

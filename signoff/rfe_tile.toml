@@ -8,32 +8,44 @@ gds = "build/rfe_tile/orfs/results/asap7/rfe_tile/base/6_final.gds"
 
 # Port budgets, derived in the specification from the top's routes
 # rec_valid also opens the root clock gate, whose clock runs ahead of the
-# registers, and the response's valid and entry select a return-buffer entry
+# registers, and the response's valid and entry select a return-buffer entry.
+# Inputs launched by a top flop change no earlier than 20 ps after the mean
+# arrival, and those straight from the top's ports 12 ps before it.
 [[timing.port]]
 name = ["rec_valid", "frsp_valid", "frsp_entry"]
 modes = ["func"]
-input_ns = [0.0, 0.300]
+input_ns = [0.020, 0.300]
 
 # The ready inputs carry the top's port budget and route, and drive the skid control
 [[timing.port]]
 name = ["blk_ready", "attr_ready"]
 modes = ["func"]
-input_ns = [0.0, 0.475]
+input_ns = [-0.012, 0.475]
+
+[[timing.port]]
+name = ["scan_in*", "scan_en", "test_mode"]
+modes = ["func"]
+input_ns = [-0.012, 0.545]
 
 # Every other port, with the top's driver and load
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.545]
+input_ns = [0.020, 0.545]
 output_ns = [0.0, 0.545]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 # Scan shift at the tester's timing, as at the top
 [[timing.port]]
+name = ["scan_in*", "scan_en", "test_mode", "blk_ready", "attr_ready"]
+modes = ["shift"]
+input_ns = [-0.012, 4.0]
+
+[[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 4.0]
+input_ns = [0.020, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0

@@ -51,9 +51,13 @@ export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
 export POST_GLOBAL_PLACE_TCL = $(TILE_SCRIPTS)/scan_stitch.tcl
 
 # Timing repair
-# Hold inside the tile reads a few picoseconds worse in flat timing of the
-# top than alone, so the tile keeps 10 ps of hold margin.
-export HOLD_SLACK_MARGIN = 10
+# Repair keeps 5 ps of hold slack in hand, because detailed routing took up
+# to 4.3 ps from register-to-register hold paths after the last repair on
+# global routes (run tile-8). Flat timing of the top read the tile's worst
+# hold path as the tile alone did (run top-32). Ends that meet the margin
+# get no further hold buffers.
+export HOLD_SLACK_MARGIN = 5
+export HOLD_REPAIR_TCL = $(TILE_ROOT)/tools/hold_repair.tcl
 
 # Clock tree
 # The tree's own timing repair is skipped, and the hook reads the constraints
@@ -68,4 +72,5 @@ export POST_CTS_TCL = $(TILE_SCRIPTS)/cts_repair.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 
 # Routing
+export PRE_GLOBAL_ROUTE_TCL = $(TILE_SCRIPTS)/tile_grt_pre.tcl
 export SKIP_REPORT_METRICS = 1

@@ -39,3 +39,6 @@ puts [format "Root clock gate %s at (%.2f, %.2f) um, %.2f um from the clock pin"
 # The platform's default resistance per micron fits the lower layers, where
 # the tree's trunk does not run.
 set_wire_rc -clock -layer M5
+
+# Apply the hold repair settings to the repair after the tree
+source $::env(HOLD_REPAIR_TCL)
