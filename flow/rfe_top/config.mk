@@ -145,6 +145,10 @@ export TOP_STRONG_GATE_SINKS = 64
 # placement guide, and its rails dropped 6.8% of the supply
 # (flow/scripts/clock_tree_spread.tcl).
 export CLOCK_TREE_SPREAD_ROWS = 16
+
+# Delay each tile's clock pin to within this many ps of the latest tile's at
+# the slow corner (run top-43: 118 ps apart; flow/scripts/tile_clock_balance.tcl)
+export TOP_TILE_CLOCK_SPREAD = 15
 export SKIP_REPORT_METRICS = 1
 
 # Global routing
@@ -157,9 +161,13 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_grt_pre.tcl
 export POST_DETAIL_ROUTE_TCL = $(TOP_SCRIPTS)/top_route_post.tcl
 export ROUTED_REPAIR_TCL = $(TOP_ROOT)/tools/eco_route.tcl
 export TOP_RESET_DELAY_STAGES = 6
-# The routed repair times the record inputs' hold and the tiles' scan outputs'
-# setup this much harder (ps), for flat timing's mean arrival (run top-36)
+# The routed repair times the record inputs' hold, and the scan and release
+# outputs' setup, this much harder (ps), for flat timing's mean arrival (runs
+# top-36 and top-45)
 export TOP_FLAT_HOLD_MARGIN = 24
+# and the other clk inputs' hold this much harder (ps), for flat timing's mean
+# arrival 10.9 ps before the top's own at the fast corner (top-40)
+export TOP_FLAT_PORT_HOLD_MARGIN = 12
 export TOP_FLAT_SETUP_MARGIN = 32
 
 # Final report

@@ -13,6 +13,11 @@ read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Delay the tiles' clocks to the latest tile's where the level asks for it
+if { [info exists ::env(TOP_TILE_CLOCK_SPREAD)] } {
+  source [file join [file dirname [info script]] tile_clock_balance.tcl]
+}
+
 # Repair setup and hold, and legalize
 repair_timing_helper
 detailed_placement

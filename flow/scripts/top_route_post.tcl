@@ -43,24 +43,42 @@ foreach port [all_inputs -no_clocks] {
 }
 puts "Input ports given a buffer again: [llength $rebuffered] ($rebuffered)"
 
-# Time the record inputs' hold and the scan outputs' setup harder for the repair
+# Time the inputs' hold and the scan outputs' setup harder for the repair
 # Flat timing counts the port budgets from the mean arrival over the registers
 # of both levels, which lay 6 ps before the top's own in run top-35. There the
 # record inputs missed hold by up to 6 ps and the scan outputs on clk missed
-# setup by up to 15 ps, while the top alone passed. The repair sees those
-# ports harder by the margins in ps, and the constraints are read again after it.
+# setup by up to 15 ps, while the top alone passed. At the fast corner of
+# top-40 that mean lay 10.9 ps before the top's own, and the response inputs,
+# which had no margin, came within 1.1 ps of a hold miss. In run top-45 flat
+# timing read rec_release[0] and rec_release[2] late by 36.5 and 22.5 ps,
+# while sign-off passed them: both levels' mean lay at a register on another
+# branch of the tree than the one that these outputs' flops and the top's
+# mean share. The repair sees every clk input's hold, and the scan and release
+# outputs' setup, harder by the margins in ps, and the constraints are read
+# again after it.
 set ::clock_tree_built 1
 source /opt/signoff/sdc.tcl
+
+# Count every port budget from the routed tree's mean arrival
+# The stage's constraints count them from the register that stood at the mean
+# when the tree was built. On the routed tree of run top-42 its late arrival
+# at the slow corner came 9.5 ps before that of the register at the routed
+# mean, which sign-off counts from, and the repair saw the record inputs'
+# setup met by 4.3 ps where sign-off read it missed by 5.5 ps.
+read_sdc $::env(LAYOUT_SDC)
 set outside [at_mean_arrival clk]
 if { [lsearch -exact $outside -reference_pin] < 0 } {
   utl::error FLW 962 "The mean clock arrival has no reference pin: $outside"
 }
-set_input_delay {*}$outside -min [expr { -$::env(TOP_FLAT_HOLD_MARGIN) }] [get_ports {rec_valid[*] rec_data[*]}]
-set scan_clk_out {}
+set other_in [get_ports {frsp_valid[*] frsp_data[*] blk_ready[*] attr_ready[*]}]
+set flat_out [get_ports {rec_release[*]}]
 for { set chain 0 } { $chain < 61 } { incr chain } {
-  lappend scan_clk_out [get_ports "scan_out\[$chain\]"]
+  lappend other_in [get_ports "scan_in\[$chain\]"]
+  lappend flat_out [get_ports "scan_out\[$chain\]"]
 }
-set_output_delay {*}$outside -max [expr { 365 + $::env(TOP_FLAT_SETUP_MARGIN) }] $scan_clk_out
+set_input_delay {*}$outside -min [expr { -$::env(TOP_FLAT_HOLD_MARGIN) }] [get_ports {rec_valid[*] rec_data[*]}]
+set_input_delay {*}$outside -min [expr { -$::env(TOP_FLAT_PORT_HOLD_MARGIN) }] $other_in
+set_output_delay {*}$outside -max [expr { 365 + $::env(TOP_FLAT_SETUP_MARGIN) }] $flat_out
 
 # Repair the scan enable's tree and the timing on extracted wires, and route again
 source $::env(ROUTED_REPAIR_TCL)
