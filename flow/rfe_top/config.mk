@@ -137,8 +137,11 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 
 # Strengthen the clock gates before the tree
 # One ICGx1 in run top-28 drove its branch 70 ps late (flow/scripts/top_cts_pre.tcl).
+# In run top-47 a gate of 17 record-link box registers, under the old bound of
+# 64, reached them 75.6 ps after the mean at the slow corner, over the 45.5 ps
+# that port registers may stray: gates of 16 registers or more now get ICGx3.
 export PRE_CTS_TCL = $(TOP_SCRIPTS)/top_cts_pre.tcl
-export TOP_STRONG_GATE_SINKS = 64
+export TOP_STRONG_GATE_SINKS = 16
 
 # Spread the tree's cells over up to 16 rows each way
 # One row held 311 of the tree's cells in run top-28, at the edge of a
