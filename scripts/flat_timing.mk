@@ -9,6 +9,8 @@ FLAT_SDC ?= constraints/rfe_top_func.sdc
 FLAT_TILE_INSTANCES ?= u_tile0 u_tile1 u_tile2 u_tile3 u_tile4 u_tile5 u_tile6 u_tile7
 FLAT_SLACK_THRESHOLD ?= 0
 FLAT_THREADS ?= 4
+# Paths of each path group that each query of the worst paths lists
+FLAT_SORTED_PATHS ?= 200
 FLAT_SLOW_SPEF ?= SS
 FLAT_FAST_SPEF ?= FF
 FLAT_BUILD ?= build/flat/run
@@ -32,7 +34,7 @@ $(FLAT_ENV): flow/rfe_tile/config.mk
 flat_corner = { . $(FLAT_ENV) && \
   FLAT_CORNER=$(1) FLAT_LIB_FILES="$$$(2)" FLAT_SPEF_CORNER=$(3) FLAT_REPORT=$(FLAT_BUILD)/$(1).rpt \
   TILE_SIGNOFF_OUT=$(TILE_SIGNOFF_OUT) TOP_SIGNOFF_OUT=$(TOP_SIGNOFF_OUT) FLAT_SDC=$(FLAT_SDC) \
-  FLAT_TILE_INSTANCES="$(FLAT_TILE_INSTANCES)" FLAT_SLACK_THRESHOLD=$(FLAT_SLACK_THRESHOLD) \
+  FLAT_TILE_INSTANCES="$(FLAT_TILE_INSTANCES)" FLAT_SLACK_THRESHOLD=$(FLAT_SLACK_THRESHOLD) FLAT_SORTED_PATHS=$(FLAT_SORTED_PATHS) \
   $(LAYOUT_EXE) -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl; \
   echo $$? > $(FLAT_BUILD)/$(1).status; } 2>&1 | tee $(FLAT_BUILD)/$(1).log \
   | grep -E '^(PASS|FAIL|FLAT|Flat|  |Reading|Timing|\[ERROR|Error)'; \
@@ -68,6 +70,10 @@ test-flat-timing: $(FLAT_ENV)
 	grep -q "^PASS parasitics: 17 of 17 drivers annotated" $(FLAT_TEST)/good/slow.rpt
 	grep -q "^PASS setup: WNS 67.9 ps" $(FLAT_TEST)/good/slow.rpt
 	grep -q "^  clk    tiles' mean minus the top's mean: -2.9 ps" $(FLAT_TEST)/good/fast.rpt
+	@echo "Case crowded: lists of two paths, which the tiles' paths into the top fill at the fast corner"
+	$(FLAT_CASE) FLAT_BUILD=$(FLAT_TEST)/crowded FLAT_SORTED_PATHS=2
+	grep -qE "^  top only +[0-9]+ +[0-9]+ +35\.8$$" $(FLAT_TEST)/crowded/fast.rpt
+	grep -qE "^  top to tile +[0-9]+ +[0-9]+ +24\.0$$" $(FLAT_TEST)/crowded/fast.rpt
 	@echo "Case no_copy_spef: no parasitics read for u_tile1"
 	$(call flat_expect_failure,no_copy_spef,^FAIL parasitics: .* [1-9][0-9]* without parasitics,FLAT_TILE_INSTANCES=u_tile0)
 	@echo "Case no_fast_spef: the tile's fast parasitics are missing"

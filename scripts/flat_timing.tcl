@@ -17,7 +17,8 @@ set report_file $::env(FLAT_REPORT)
 set tile_module rfe_tile
 set top_module rfe_top
 set shown_paths 10
-set sorted_paths 200
+# FLAT_SORTED_PATHS sets how many paths of each path group each query lists
+set sorted_paths [expr { [info exists ::env(FLAT_SORTED_PATHS)] ? $::env(FLAT_SORTED_PATHS) : 200 }]
 set failures 0
 
 set report [open $report_file w]
@@ -316,6 +317,17 @@ if { !$parsed } {
   pass constraints "every endpoint constrained and every register clocked; $unread unread input ports left out"
 }
 
+# Sort the registers by part, for the queries of the paths through the top
+set top_registers {}
+set tile_registers {}
+foreach register [all_registers -cells] {
+  if { [part_of [get_full_name $register]] eq "top" } {
+    lappend top_registers $register
+  } else {
+    lappend tile_registers $register
+  }
+}
+
 # Judge setup and hold
 proc path_class { start end } {
   set from [part_of $start]
@@ -350,17 +362,36 @@ foreach side $checks($corner) {
   }
 
   # List the worst paths, one for each endpoint, and sort them by where they run
+  # The eight copies of a tile path can fill the whole list, so each class of
+  # paths that starts or ends in the top is listed by a query of its own, and
+  # every class's worst slack is the worst over all the lists.
   set ends [find_timing_paths -path_delay $side -group_path_count $sorted_paths -endpoint_path_count 1 -sort_by_slack]
   if { [llength $ends] == 0 } {
     fail $name "no timed path found"
     continue
   }
+  set top_starts [concat $top_registers [all_inputs -no_clocks]]
+  set top_ends [concat $top_registers [all_outputs]]
+  set queries [list [list $top_starts $top_ends]]
+  if { [llength $tile_registers] > 0 } {
+    lappend queries [list $tile_registers $top_ends] [list $top_starts $tile_registers]
+  }
+  foreach query $queries {
+    lassign $query from to
+    lappend ends {*}[find_timing_paths -path_delay $side -from $from -to $to \
+      -group_path_count $sorted_paths -endpoint_path_count 1 -sort_by_slack]
+  }
   set rows {}
   array unset class_count
   array unset class_worst
+  array unset listed
   foreach path_end $ends {
     set start [get_full_name [get_property $path_end startpoint]]
     set end [get_full_name [get_property $path_end endpoint]]
+    if { [info exists listed($start,$end)] } {
+      continue
+    }
+    set listed($start,$end) 1
     set slack [get_property $path_end slack]
     set class [path_class $start $end]
     lappend rows [list $slack $class $start $end]
