@@ -660,3 +660,23 @@ uncertainties; before the clock tree, clocks are ideal and hold is only indicati
      - 0
      - 43,099 synthesized, 73,527 placed logic cells, 12,732 hold buffers inserted
      - `top_route.rst <top_route.rst>`_
+   * - tile-15
+     - rfe_tile
+     - whole sign-off run of commit e06341f, ``make signoff`` from a clean checkout: SIGNOFF PASS, recorded
+     - +17.8 (sign-off)
+     - 0
+     - +2.0 (sign-off)
+     - 14 tracks in global routing, 0 router violations
+     - 0
+     - 26,995 placed, 57.7% placed, 60.0% routed, 468 hold buffers
+     - `top_route.rst <top_route.rst>`_
+   * - top-48
+     - rfe_top
+     - whole sign-off run of commit e06341f, ``make signoff`` from a clean checkout: SIGNOFF PASS, recorded; the strip's crossings fail the project's floorplan check
+     - +8.8 (sign-off); flat +9.5
+     - 0
+     - +6.8 (sign-off); flat +4.2 at FF
+     - 111, 0 router violations
+     - 0
+     - 43,099 synthesized, 78,355 placed logic cells, 17,456 hold buffers
+     - `top_route.rst <top_route.rst>`_

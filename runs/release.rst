@@ -1,3 +1,191 @@
+Release 1.1
+===========
+
+Release 1.1 is the layout of commit e06341f. From a clean clone of that commit, with
+``build/`` a link to an empty folder outside the checkout, ``SIGNOFF_ALL_RECORD=1 make
+signoff`` ran once and built both levels from the RTL to GDS, signed each off with
+``--record`` and ran the project's own checks on the routed netlists (runs tile-15 and
+top-48). The record changed ``runs/signoff.csv``, which was committed as commit 46e7018 with
+no other change. The same checkout was then moved on to commit 46e7018 with a clean working
+tree, and the release runs, ``signoff run signoff/rfe_tile.toml --release`` and then
+``signoff run signoff/rfe_top.toml --release`` (runs tile-16 and top-49), followed on the same
+build. Sign-off is version 1.6d. The layouts, their constraints and their scripts are those of
+commit e06341f in both checkouts.
+
+Release 1.1 differs from release 1.0 in the tile's hold repair and the earliest changes of its
+inputs (``tile_route.rst``), which cut the tile's hold buffers from 1,416 to 468, and in the
+top's closure on that tile (``top_route.rst``, runs top-43 to top-48): the tiles' clock pins
+balanced after the tree, the routed repair timed from the routed tree, and clock gates of 16
+registers or more given the ICGx3 drive before the tree.
+
+make signoff
+------------
+
+The run ended ``SIGNOFF-ALL FAIL: top_floorplan`` after 144.5 minutes, on the one check that
+stays open, the strip's crossings::
+
+    Step             Result                                         Minutes
+    checkout         PASS                                               0.0
+    tile_build       PASS                                               2.8
+    tile_views       PASS                                               0.1
+    tile_signoff     PASS                                              22.1
+    tile_floorplan   PASS                                               0.2
+    top_build        PASS                                              24.5
+    bumps            PASS                                               0.0
+    top_signoff      PASS                                             110.7
+    top_floorplan    FAIL exit 2                                        0.8
+    scan_sim         PASS                                               0.2
+    xsim             PASS                                               0.1
+    flat_timing      PASS                                               1.1
+    power_sim        PASS                                               5.0
+    power_check      PASS                                               0.6
+    ir_check         PASS                                               0.8
+    total                                                             144.5
+
+    SIGNOFF-ALL FAIL: top_floorplan
+
+tile-15 (``signoff run signoff/rfe_tile.toml --record``, 22.1 minutes)::
+
+    SIGNOFF PASS rfe_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels,
+    faults, record
+
+    slack   setup/func/SS: 0.017835 ns, u_coarse.g_evaluator[1].u_block_eval.product_y_low_q[1][0]
+            to u_coarse.g_evaluator[1].u_block_eval.accept_q[1]
+    power   total: 13.31 mW on the run test=peak, mode func, corner TT
+    ir      drop/VDD: 0.26814 % (at most 0.6), 1.88 mV at clkbuf_leaf_59__05817_ (67.446, 80.73)
+    ir      drop/VSS: 0.25271 % (at most 0.6), 1.77 mV at _29010_ (30.942, 35.1)
+    clocks  port_skew/func/SS/clk: 0.012958 ns (at most 0.04545); 0 of 1421 port registers over
+    mutants all: 30 of 30 caught; control: 20 of 20 caught
+    figures: setup_slack_ns=0.017835 hold_slack_ns=0.002045 power_mw=13.313
+
+top-48 (``signoff run signoff/rfe_top.toml --record``, 110.7 minutes)::
+
+    PASS  slack       45 of 45     PASS  clocks      16 of 16     PASS  power        4 of 4
+    PASS  ir           2 of 2      PASS  drc          3 of 3     PASS  lvs          7 of 7
+    PASS  levels       1 of 1      PASS  goals        2 of 2     PASS  mutants      2 of 2
+    SIGNOFF PASS rfe_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+    slack   setup/func/SS: 0.008792 ns, rec_data[435] to g_cluster[3].u_link_in.g_entry[0].record[3]
+    slack   hold/func/SS: 0.022341 ns, g_cluster[5].u_link_in.g_entry[3].record[51] to
+            g_cluster[5].u_link_in.head_data[68] (SI)
+    slack   hold/func/FF: 0.006841 ns, u_record_xbar.u_control.u_release.g_tile[6].marker_count[2][2]
+            to u_fetch_xbar.u_arbiter.head_request[58] (SI)
+    power   total: 139 mW on the run test=peak, mode func, corner TT
+    ir      drop/VDD: 1.5713 % (at most 1.8), 11 mV at clkbuf_leaf_20__12692_ (241.974, 250.83)
+    ir      drop/VSS: 1.5719 % (at most 1.8), 11 mV at clkbuf_leaf_21__12693_ (42.498, 271.62)
+    clocks  port_skew/func/SS/clk: 0.032504 ns (at most 0.04545); 0 of 6416 port registers over
+    clocks  slew/func/TT: 35.445 ps (at most 60); 0 of 12473 pins over
+    mutants all: 28 of 30 caught; control: 19 of 20 caught
+    figures: setup_slack_ns=0.008792 hold_slack_ns=0.006841 power_mw=138.98
+
+The project's own checks on the same routed netlists and sign-off's parasitics:
+
+- Flat timing (``make flat-timing``): setup +9.5 ps and hold +12.2 ps at the slow corner, hold
+  +4.2 ps at the fast corner; all 313,025 drivers annotated; FLAT TIMING PASSED.
+- Scan shift (``make scan-sim-top``): 62 of 62 chains shift their length.
+- Four-state reset (``make xsim-top``): no checked output unknown.
+- Power (``make power-check``, each run alone, 100.00% of 294,315 cells annotated in each):
+  idle 4.226 mW against sustained 114.102 mW, 3.7% (limit 15%); peak 140.448 mW.
+- Drop at every placement (``make ir-check``) at the peak run's power: 1.307% at most at a
+  placement (``u_tile7``, VDD; 1.634% at 1.25 times), the top's own worst point 1.738% on VDD
+  and 1.684% on VSS; IR CHECK PASS.
+- Floorplan and scan of the routed layouts (``make check-floorplan-tile-final
+  check-floorplan-top-final``): the tile passes (57.7% utilization, SLVT 11.3%); the top
+  passes channels (widest 11.178 um), pins, orientation, keep-outs, SLVT (11.7%) and scan, and
+  fails the strip's crossings::
+
+      FAIL bisection: cut between columns 1 and 2 at x = 207.4 um: 2748 nets, 62.1% of 4423 tracks on M2,M4,M6 in a strip of 75.3 um, bound 60.0%
+      FAIL bisection: most crowded cut at x = 262.1 um: 3195 nets, 72.2% of 4423 tracks on M2,M4,M6 in a strip of 75.3 um, bound 60.0%
+
+The failing check is listed in ``signoff/pending`` (``strip_bisection_placed``) with the three
+attempts that did not meet it; see ``top_route.rst``.
+
+Release runs
+------------
+
+tile-16 (``signoff run signoff/rfe_tile.toml --release``, 16.3 minutes) applied the release
+bars on tile-15's build, and its record check compared 24 figures with ``runs/signoff.csv``::
+
+    PASS  slack       36 of 36     PASS  mutants      2 of 2     PASS  record      24 of 24
+    PASS  power        3 of 3      PASS  ir           2 of 2     PASS  drc          3 of 3
+    SIGNOFF PASS rfe_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt,
+    levels, faults
+
+top-49 (``signoff run signoff/rfe_top.toml --release``) was still running on top-48's build when
+this record was written; its verdict follows in a later commit.
+
+Hand-off views
+--------------
+
+``make handoff`` ran in the release checkout on the same build, with sign-off's outputs of
+tile-15 and top-48 (kept aside before the release runs emptied their folders). It wrote the
+top's LEF and its slow, typical and fast Liberty views, each corner in a session of its own,
+and gathered both levels' views into ``build/handoff``. Its make rules merged the GDS of both
+levels again from the same routed DEF, while tile-16 was in its first checks, so the GDS
+files carry new times; top-49 read the merged GDS of this run. Each folder's
+``MANIFEST.tsv`` gives the commit 46e7018 with a clean working tree, for example::
+
+    rfe_tile.gds  0b85f42fb5e12bfe02678337adac09d8ef6c1cfa220e5a3cdfab033025c6cbed    34045520
+    rfe_tile.v    1ac623c88657343207ab95fb74928cdf15aed3fec67e0b3ee591305c884b3239     3390635
+    rfe_tile.lef  d730c17758ccf3fee65083c0079457656a70eccc01b810d25027cad08ef01e75       77745
+    rfe_top.gds   a0ae2648e1fb21d0d62f557b7cf9015cb7dbbd413edc2bd2586bbdc64eb1efd2   176983136
+    rfe_top.v     089312a4e50329b30f59237a392bbd011037d41fe7c961b8d0da76219fd22f0e    10226228
+    rfe_top.lef   f93ca49c58dbf547a43bf9eccd31caf22a91cebabd1c6d54a7d64af4e4c9733a      554422
+
+The top's LEF is release 1.0's file to the byte: the floorplan, pins and blockages are the same.
+
+``make handoff-check`` first read the views back against flat timing from ``make signoff``'s
+flat timing step, and failed on hold at the slow corner::
+
+    PASS setup: views 7.8 ps against flat 9.5 ps through the top (-1.7 ps), flat WNS 9.5 ps, margin 10.0 ps
+    FAIL hold: views 22.3 ps against flat 44.9 ps through the top (-22.6 ps), flat WNS 12.2 ps, margin 10.0 ps; the views and flat timing part
+    PASS hold: views 6.8 ps against flat 13.3 ps through the top (-6.5 ps), flat WNS 4.2 ps, margin 10.0 ps
+    HANDOFF CHECK FAIL
+
+The views' worst hold path, a scan hop of cluster 5's record link
+(``g_entry[3].record[51]`` to ``head_data[68]``, SI), reads 22.3 ps in flat timing too when
+reported alone, the same as sign-off's ``hold/func/SS``. Flat timing's class table had missed
+it: it took each class's worst slack from one list of the 200 worst paths of each path group,
+the eight tile copies' paths filled the ``clk`` list, and the top's figure of 44.9 ps came from
+the ``pclk`` group. Commit 136908f lists the paths that start or end in the top by queries of
+their own, with a new case of the flat timing test that fails on the old script. Flat timing
+run again with it on the same netlists gives the same verdicts (setup +9.5 ps, hold +12.2 ps
+and +4.2 ps) and the top's own hold paths at 22.3 ps (SS) and 6.9 ps (FF), and the read-back
+then passed::
+
+    PASS setup: views 7.8 ps against flat 9.5 ps through the top (-1.7 ps), flat WNS 9.5 ps, margin 10.0 ps
+    PASS hold: views 22.3 ps against flat 22.3 ps through the top (+0.0 ps), flat WNS 12.2 ps, margin 10.0 ps
+    PASS hold: views 6.8 ps against flat 6.9 ps through the top (-0.1 ps), flat WNS 4.2 ps, margin 10.0 ps
+    HANDOFF CHECK PASS
+
+Every pin of each LEF and Liberty view matches a port of its netlist (493 at the tile, 3,419
+at the top), and the top's netlist links with eight copies of the tile's LEF. The setup item
+that failed release 1.0's read-back (views 18.3 ps against flat 6.6 ps) now passes. Flat
+timing's mean arrival still stands 5.7 ps before the top's own (6.0 ps in release 1.0), so
+that offset alone did not decide it; which change of the top's closure brought the two
+within the margin was not traced. The item is no longer listed in ``signoff/pending``.
+
+Drop maps
+---------
+
+``scripts/ir_maps.py`` drew each rail of both levels from top-48's and tile-15's sign-off runs
+(``runs/img/ir_rfe_top_VDD_top48.png``, ``ir_rfe_top_VSS_top48.png``,
+``ir_rfe_tile_VDD_top48.png`` and ``ir_rfe_tile_VSS_top48.png``) and printed the table of
+``doc/integration.rst``: every placement sums to 1.694% at most (``u_tile6``, VDD; 2.117% at
+1.25 times peak-load power), and the top's own worst points are 1.571% on VDD and 1.572% on
+VSS.
+
+.. image:: img/ir_rfe_top_VDD_top48.png
+   :width: 640
+
+.. image:: img/ir_rfe_top_VSS_top48.png
+   :width: 640
+
+The routed top by unit (``scripts/layout_picture.py --run top-48``):
+
+.. image:: img/rfe_top_units_top48.png
+   :width: 640
+
 Release 1.0
 ===========
 

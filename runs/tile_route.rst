@@ -255,3 +255,9 @@ the tiles' clock pins were balanced after the tree. The cut and those changes we
 (35fc093), and the whole runs on them, tile-14 and top-47, passed at the tile and failed the
 top's clocks check on 17 port registers 75.6 ps late. The three commits were reverted, and
 the tile keeps release 1.0's constraints and its 1,416 hold buffers.
+
+The three commits were taken in again (542174d, aa8bee8 and dcc99fd), with clock gates of 16
+registers or more given the ICGx3 drive at the top (e06341f). The whole runs of that commit,
+tile-15 and top-48, both passed sign-off, and the tile's layout is tile-14's again: 468 hold
+buffers, 57.7% placed and 60.0% routed, setup +17.8 ps and hold +2.0 ps. Release 1.1 holds
+this tile (``release.rst``).
