@@ -680,3 +680,23 @@ uncertainties; before the clock tree, clocks are ideal and hold is only indicati
      - 0
      - 43,099 synthesized, 78,355 placed logic cells, 17,456 hold buffers
      - `top_route.rst <top_route.rst>`_
+   * - tile-16
+     - rfe_tile
+     - release run (``signoff run --release``) on tile-15's build, checkout of commit 46e7018: SIGNOFF PASS, record 24 of 24
+     - +17.8 (sign-off)
+     - 0
+     - +2.0 (sign-off)
+     - as tile-15
+     - 0
+     - as tile-15
+     - `release.rst <release.rst>`_
+   * - top-49
+     - rfe_top
+     - release run (``signoff run --release``) on top-48's build, checkout of commit 46e7018: SIGNOFF PASS, record 24 of 24, levels read tile-16
+     - +8.8 (sign-off)
+     - 0
+     - +6.8 (sign-off)
+     - as top-48
+     - 0
+     - as top-48
+     - `release.rst <release.rst>`_

@@ -111,8 +111,21 @@ bars on tile-15's build, and its record check compared 24 figures with ``runs/si
     SIGNOFF PASS rfe_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt,
     levels, faults
 
-top-49 (``signoff run signoff/rfe_top.toml --release``) was still running on top-48's build when
-this record was written; its verdict follows in a later commit.
+top-49 (``signoff run signoff/rfe_top.toml --release``, 104 minutes) followed on top-48's
+build. Its ``levels`` check read tile-16's report, and its record check compared 24 figures::
+
+    PASS  slack       45 of 45     PASS  clocks      16 of 16     PASS  record      24 of 24
+    PASS  power        4 of 4      PASS  ir           2 of 2     PASS  drc          3 of 3
+    PASS  levels       1 of 1      PASS  goals        2 of 2     PASS  mutants      2 of 2
+    SIGNOFF PASS rfe_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+    levels  rfe_tile: build/signoff/rfe_tile/report.json says PASS
+    mutants all: 28 of 30 caught; control: 19 of 20 caught
+    figures: setup_slack_ns=0.008792 hold_slack_ns=0.006841 power_mw=138.98
+
+Both release runs give every figure of tile-15 and top-48 again. The strip's crossings are
+judged by the project's floorplan check, not by the sign-off command, so the release runs pass
+while ``make signoff`` fails on them.
 
 Hand-off views
 --------------

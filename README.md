@@ -136,7 +136,7 @@ record is [runs/release.rst](runs/release.rst).
 | `rfe_tile` sign-off | SIGNOFF PASS, 27 checks passed | tile-15 |
 | `rfe_top` sign-off | SIGNOFF PASS, 29 checks passed | top-48 |
 | `rfe_tile` release run (`signoff run --release`) | SIGNOFF PASS, 28 checks passed, the record among them | tile-16 |
-| `rfe_top` release run (`signoff run --release`) | running when this table was written; see [runs/release.rst](runs/release.rst) | top-49 |
+| `rfe_top` release run (`signoff run --release`) | SIGNOFF PASS, 30 checks passed, the record and the tile's release run among them | top-49 |
 | Flat timing of both levels | pass: setup +9.5 ps, hold +12.2 ps (SS) and +4.2 ps (FF) | top-48 with tile-15 |
 | Scan shift and four-state reset in the routed netlists | pass: 62 of 62 chains; no checked output unknown | top-48 with tile-15 |
 | Idle against sustained power | pass: 3.7% (limit 15%), 100% of cells annotated | top-48 with tile-15 |
