@@ -92,6 +92,14 @@ def read_power(log, net):
     return None
 
 
+def read_copy_powers(log):
+    """Power that the top's analysis draws for each tile copy, in watts."""
+    if not log.is_file():
+        return {}
+    found = re.findall(r"^ir \S+: (u_tile\d+) draws (\S+) mW$", log.read_text(errors="replace"), re.M)
+    return {tile: float(milliwatts) * 1e-3 for tile, milliwatts in found}
+
+
 def read_def_tiles(path):
     """Die box and placement of each tile instance from the top's DEF, in um."""
     if not path.is_file():
@@ -313,13 +321,10 @@ def percent(volts, supply):
 def read_analyses(args, net):
     """The top's analysis, each placement's tile analysis, and the power of each, in watts."""
     supply = args.supply
-    if args.signoff:
-        top_run, tile_run = (Path(folder) for folder in args.signoff)
-        top = Rail(top_run / "ir" / f"{net}.voltage.csv", net, supply)
-        tile = Rail(tile_run / "ir" / f"{net}.voltage.csv", net, supply)
-        powers = {"top": read_power(top_run / "ir" / f"{net}.log", net),
-                  "tile": read_power(tile_run / "ir" / f"{net}.log", net)}
-        return top, {placement: tile for placement in TILES}, powers
+
+    # Take both levels from the drop check
+    # Sign-off's top-level file gives each tile copy at one node that draws the copy's whole
+    # current along its pins, which is not the drop at the pins, so it is never summed here.
     folder = Path(args.check)
     top = Rail(folder / f"top.{net}.csv", net, supply)
     tiles = {placement: Rail(folder / f"{placement}.{net}.csv", net, supply) for placement in TILES}
@@ -398,14 +403,10 @@ def draw_top(args, net, name, top, tiles, powers, die, placements, tile_size, bu
 
     box = tuple(die)
     grid = raster(np.concatenate(xs), np.concatenate(ys), np.concatenate(values), box, args.top_cell)
-    power_text = ""
-    if powers.get("top"):
-        power_text += f", the top {powers['top'] * 1e3:.1f} mW with its tiles"
-    if powers.get("tile"):
-        power_text += f", the tile {powers['tile'] * 1e3:.1f} mW"
+    power_text = f", the top {powers['top'] * 1e3:.3g} mW with its tiles" if powers.get("top") else ""
     draw(Path(args.out) / f"rfe_top_{net}.png",
          f"rfe_top {net}: static drop at peak load, each tile placement with its own drop added",
-         f"{name}{power_text}\nEach tile cell shows the top's drop at its copy's pins plus the tile's own drop.",
+         f"{name}{power_text}\nEach tile cell shows the top's worst drop at its copy's pins plus the copy's own drop.",
          box, grid, supply, drop, marks,
          [(PLACEMENT_LIMIT_PCT, f"{PLACEMENT_LIMIT_PCT}% limit"), (TOP_BUDGET_PCT, "top share")],
          outlines=outlines, labels=labels, bumps=bumps[net], pad=pad,
@@ -414,7 +415,7 @@ def draw_top(args, net, name, top, tiles, powers, die, placements, tile_size, bu
 
 
 def draw_tile(args, net, name, tiles, powers, tile_size, tile_pins):
-    """Map of the tile, or of the copy with the largest own drop where each has an analysis of its own."""
+    """Map of the tile copy with the largest own drop."""
     supply = args.supply
     placement, tile = max(tiles.items(), key=lambda item: item[1].worst()[0])
     tile_worst, tile_index = tile.worst()
@@ -423,9 +424,9 @@ def draw_tile(args, net, name, tiles, powers, tile_size, tile_pins):
     feed_layer, feed_rects = tile_pins[net]
     box = (0.0, 0.0, tile_size[0], tile_size[1])
     grid = raster(tile.x, tile.y, tile.drop, box, args.tile_cell)
-    copy_text = "" if args.signoff else f", copy {placement} (the largest of the eight)"
-    power = powers.get("tile" if args.signoff else placement)
-    power_text = f", {power * 1e3:.1f} mW" if power else ""
+    copy_text = f", copy {placement} (the largest of the eight)"
+    power = powers.get(placement)
+    power_text = f", {power * 1e3:.3g} mW" if power else ""
     draw(Path(args.out) / f"rfe_tile_{net}.png",
          f"rfe_tile {net}: static drop at peak load, fed at its {net} pins",
          f"{name}{copy_text}{power_text}",
@@ -438,14 +439,15 @@ def draw_tile(args, net, name, tiles, powers, tile_size, tile_pins):
          feeds=feed_rects, legend_extra=f"{net} pins on {feed_layer} (the feed points)")
 
 
-def table(name, inputs, supply, tables, powers):
+def table(name, inputs, supply, tables, powers, copy_powers):
     """The worst drop at each placement and at the top's own worst point, as reStructuredText."""
     lines = ["Static drop at each tile placement", "==================================", "",
-             f"Run: {name}, from the {inputs}. Supply {supply:.2f} V.",
-             "Each placement sums the top's worst drop at the copy's pins and the copy's own worst drop,",
-             "and the top's row is its worst cell outside the tiles. Static drop scales linearly with",
-             "current, so the figures at 1.25 times peak-load power are 1.25 times those at peak-load",
-             f"power. The limit is 3% per rail at 1.25 times peak-load power ({PLACEMENT_LIMIT_PCT}% at peak).", ""]
+             (f"Run: {name}, from the {inputs}." if name else f"From the {inputs}.") + f" Supply {supply:.2f} V.",
+             "Each placement sums the top's worst drop over the copy's pins, with the copy's peak-run",
+             "power spread along them, and the copy's own worst drop, fed at its pins. The top's row is",
+             "its worst cell outside the tiles. Static drop scales linearly with current, so the figures",
+             "at 1.25 times peak-load power are 1.25 times those at peak-load power. The limit is 3% per",
+             f"rail at 1.25 times peak-load power ({PLACEMENT_LIMIT_PCT}% at peak).", ""]
     header = ("Placement", "Rail", "Top mV", "Tile mV", "Sum mV", "Sum %", "1.25x mV", "1.25x %", "Limit")
     widths = (10, 4, 7, 7, 7, 6, 8, 7, 5)
     rule = "  ".join("=" * width for width in widths)
@@ -471,22 +473,29 @@ def table(name, inputs, supply, tables, powers):
                              f"the tile's share of {TILE_BUDGET_PCT}%.")
 
     # State the power of each analysis once
-    for part, text in (("top", "The top's analysis draws {} with its tiles."), ("tile", "The tile's analysis draws {}.")):
-        figures = sorted({f"{powers[net][part] * 1e3:.1f} mW" for net in NETS if powers[net].get(part)})
-        if figures:
-            lines.append(text.format(" and ".join(figures)))
-    copies = [powers["VDD"].get(placement) for placement in TILES]
-    if all(copies):
-        lines.append(f"The tile copies' analyses draw {min(copies) * 1e3:.1f} to {max(copies) * 1e3:.1f} mW.")
+    figures = sorted({f"{powers[net]['top'] * 1e3:.3g} mW" for net in NETS if powers[net].get("top")})
+    if figures:
+        lines.append(f"The top's analysis draws {' and '.join(figures)} with its tiles.")
+    if len(copy_powers) == len(TILES):
+        lines.append(f"It draws {min(copy_powers.values()) * 1e3:.3f} to {max(copy_powers.values()) * 1e3:.3f} mW "
+                     "for each tile copy, the copy's power in the peak run.")
     return "\n".join(lines).rstrip() + "\n"
+
+
+def judge(tables, supply):
+    """A failure line for each placement or top row over the limit."""
+    failures = []
+    for net in NETS:
+        for placement, _, _, total in tables[net]:
+            if percent(total, supply) > PLACEMENT_LIMIT_PCT:
+                failures.append(f"FAIL {placement} {net}: {percent(total, supply):.3f}% at peak-load power, "
+                                f"limit {PLACEMENT_LIMIT_PCT}%")
+    return failures
 
 
 def main():
     parser = argparse.ArgumentParser()
-    source = parser.add_mutually_exclusive_group(required=True)
-    source.add_argument("--signoff", nargs=2, metavar=("TOP_RUN", "TILE_RUN"),
-                        help="sign-off run folders of the top and the tile, each with ir/NET.voltage.csv")
-    source.add_argument("--check", metavar="FOLDER",
+    parser.add_argument("--check", metavar="FOLDER", required=True,
                         help="folder of the project's drop check, with top.NET.csv and u_tileN.NET.csv")
     parser.add_argument("--name", help="name of the run for titles and the table")
     parser.add_argument("--supply", type=float, required=True, help="supply of the typical corner, in volts")
@@ -499,10 +508,7 @@ def main():
     parser.add_argument("--out", default="build/ir_maps")
     args = parser.parse_args()
 
-    if args.signoff:
-        inputs = f"sign-off runs {args.signoff[0]} and {args.signoff[1]}"
-    else:
-        inputs = f"drop check in {args.check}"
+    inputs = f"drop check in {args.check}"
     name = args.name or inputs
     print(f"ir_maps: {name}, supply {args.supply} V")
 
@@ -517,9 +523,7 @@ def main():
               " and ".join(f"{len(bumps[net])} {net}" for net in NETS) + f" bumps of {pad:.0f} um")
         for net in NETS:
             top, tiles, powers[net] = read_analyses(args, net)
-            analyses = len(set(tiles.values()))
-            print(f"ir_maps: {net}: {len(top.drop)} pins at the top, {analyses} tile "
-                  f"{'analysis' if analyses == 1 else 'analyses'}")
+            print(f"ir_maps: {net}: {len(top.drop)} pins at the top, {len(tiles)} tile analyses")
             check_layout(top, tiles, placements, tile_size, args)
             tables[net] = draw_top(args, net, name, top, tiles, powers[net], die, placements, tile_size, bumps, pad)
             draw_tile(args, net, name, tiles, powers[net], tile_size, tile_pins)
@@ -527,14 +531,18 @@ def main():
         print(f"ir_maps: FAIL, {error}")
         return 1
 
-    # Write the table
-    text = table(name, inputs, args.supply, tables, powers)
+    # Write the table and judge each placement
+    text = table(args.name, inputs, args.supply, tables, powers, read_copy_powers(Path(args.check) / "top.log"))
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     (out / "ir_drop.rst").write_text(text)
     print(text, end="")
     print(f"ir_maps: wrote {out / 'ir_drop.rst'}")
-    return 0
+    failures = judge(tables, args.supply)
+    for line in failures:
+        print(line)
+    print("IR MAPS FAIL" if failures else "IR MAPS PASS")
+    return 1 if failures else 0
 
 
 if __name__ == "__main__":

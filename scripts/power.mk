@@ -245,6 +245,11 @@ test-power-checks: $(PWR_BUILD)/flow.env
 	  $(PYTHON) scripts/ir_check.py --voltages tests/cases/power_ir_high --supply 0.70 --top yes \
 	  --summary $(PWR_TEST)/ir_high.txt,\
 	  FAIL u_tile5 VDD: 2.600% at peak-load power)
+	@$(call pwr_expect_fail,ir_maps_high,drop maps with a placement over the drop limit,\
+	  $(PYTHON) scripts/ir_maps.py --check tests/cases/power_ir_high --supply 0.70 \
+	  --top-def tests/cases/ir_maps_top.def --tile-lef tests/cases/ir_maps_tile.lef --bumps $(PWR_BUMPS) \
+	  --config $(PWR_TOP_CONFIG) --out $(PWR_TEST)/ir_maps_high,\
+	  FAIL u_tile5 VDD: 2.600% at peak-load power)
 	@$(call pwr_expect_fail,ir_missing,a level without voltages,\
 	  $(PYTHON) scripts/ir_check.py --voltages tests/cases/power_idle_good --supply 0.70 --top yes \
 	  --summary $(PWR_TEST)/ir_missing.txt,\
@@ -267,20 +272,15 @@ test-power-checks: $(PWR_BUILD)/flow.env
 	  the dump starts at 100 ps)
 	@echo "Every power and drop check failed on its bad input, as it should."
 
-# Drop maps of both levels and the table of each placement
-# The defaults are the sign-off runs of both levels. IR_MAPS_CHECK = build/pwr/ir draws the
-# project's own drop check instead, in which each tile copy has an analysis of its own.
+# Drop maps of both levels and the table of each placement, from the drop check's analyses
 IR_MAPS_OUT ?= build/ir_maps
-IR_MAPS_TOP_RUN ?= $(PWR_TOP_SIGNOFF)
-IR_MAPS_TILE_RUN ?= $(PWR_TILE_SIGNOFF)
-IR_MAPS_CHECK ?=
+IR_MAPS_CHECK ?= $(PWR_IR)
 IR_MAPS_NAME ?=
 IR_MAPS_TOP_DEF ?= build/rfe_top/def/6_final.def
 IR_MAPS_TILE_LEF ?= build/rfe_tile/abstract/rfe_tile.lef
 
 ir-maps: $(PWR_BUILD)/flow.env
-	. $(PWR_BUILD)/flow.env && $(PYTHON) scripts/ir_maps.py \
-	  $(if $(IR_MAPS_CHECK),--check $(IR_MAPS_CHECK),--signoff $(IR_MAPS_TOP_RUN) $(IR_MAPS_TILE_RUN)) \
+	. $(PWR_BUILD)/flow.env && $(PYTHON) scripts/ir_maps.py --check $(IR_MAPS_CHECK) \
 	  $(if $(IR_MAPS_NAME),--name "$(IR_MAPS_NAME)") --supply $$TC_VOLTAGE \
 	  --top-def $(IR_MAPS_TOP_DEF) --tile-lef $(IR_MAPS_TILE_LEF) --bumps $(PWR_BUMPS) \
 	  --config $(PWR_TOP_CONFIG) --out $(IR_MAPS_OUT)
