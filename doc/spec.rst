@@ -619,20 +619,36 @@ Sum at each placement                      2.4%                 16.8 mV
 Sum at 1.25 times peak-load power          3.0%                 21.0 mV
 =========================================  ===================  ==========
 
-Sign-off computes each level's drop at its own peak-load power, over the peak run's steady
-window, the tile's fed at its M6 pins and the top's at its bumps.
+Sign-off's ir check judges each level alone against its share, at its own peak-load power over
+the peak run's steady window, the tile fed at its M6 pins and the top at its bumps. The limit at
+each placement is judged on the project's drop check (``make ir-check``), because sign-off gives
+no figure at a tile's pins. The drop check analyzes the top from the bumps with each tile copy
+drawing its power of the gate-level peak run, spread along the copy's M6 pins, and reads the
+top's worst drop over that copy's pin nodes. It adds the worst drop of an analysis of the copy
+alone, at the same run's activity, fed at its pins. A placement or the top's own worst cell
+fails over 2.4% at peak-load power.
 
-====================================================  ==================  =========
+====================================================  ==================  ===================
 Figure                                                Value               Run
-====================================================  ==================  =========
-Tile, from its M6 pins, at 13.38 mW, VDD / VSS        0.26% / 0.28%       tile-10
-Top, VDD, at 139.05 mW                                1.61% (11.3 mV)     top-35
-Top, VSS, at 139.05 mW                                1.58% (11.1 mV)     top-35
-Each placement, sum of both levels                    1.69% at most       top-35
-Top before the M3 straps, VDD / VSS                   2.16% / 2.02%       top-32
-Project's check at 140.5 mW, each placement           1.33% at most       top-35
-Project's check at 140.5 mW, top's own, VDD / VSS     1.75% / 1.67%       top-35
-====================================================  ==================  =========
+====================================================  ==================  ===================
+Tile alone, sign-off, at 13.31 mW, VDD / VSS          0.268% / 0.253%     tile-15
+Top alone, sign-off, at 138.98 mW, VDD / VSS          1.571% / 1.572%     top-48
+Each placement, drop check at 140.45 mW               1.307% at most      top-48 with tile-15
+Top's own worst cell, drop check, VDD / VSS           1.738% / 1.684%     top-48 with tile-15
+Top before the M3 straps, sign-off, VDD / VSS         2.16% / 2.02%       top-32
+Top with the M3 straps, sign-off, VDD / VSS           1.61% / 1.58%       top-35
+====================================================  ==================  ===================
+
+Sign-off's figure at a tile copy is a different quantity, and it is never added to the tile's
+own drop. Its top-level analysis draws the copy's whole current at one node in the middle of
+the copy, which the current reaches along the copy's own M6 pins, so the figure holds a drop
+along the tile's straps that the tile's spread cells do not cause and that the copy's own
+analysis covers already. At ``u_tile6`` on VDD it reads 9.98 mV where the drop check reads 6.80
+mV at the worst pin. Of the 3.18 mV, the centre node gives 2.1 mV, sign-off's M8 and M9
+resistance (0.401 ohm per square against the kit's extraction rules, 0.338 and 0.356) gives
+0.9 mV, and its feed at 16 points per bump in place of the whole pad gives 0.2 mV, while its
+lower power takes off 0.06 mV. At ``u_tile0`` the centre node alone gives 3.9 mV. The record of release 1.1 in ``runs/`` shows how
+each part was measured.
 
 Both levels hold their shares at peak-load power. The worst points of the top lie in the
 strip, at leaf buffers of the ``clk`` tree in the north rows of the crossbars' guide, and on

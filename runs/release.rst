@@ -181,12 +181,80 @@ within the margin was not traced. The item is no longer listed in ``signoff/pend
 Drop maps
 ---------
 
-``scripts/ir_maps.py`` drew each rail of both levels from top-48's and tile-15's sign-off runs
-(``runs/img/ir_rfe_top_VDD_top48.png``, ``ir_rfe_top_VSS_top48.png``,
-``ir_rfe_tile_VDD_top48.png`` and ``ir_rfe_tile_VSS_top48.png``) and printed the table of
-``doc/integration.rst``: every placement sums to 1.694% at most (``u_tile6``, VDD; 2.117% at
-1.25 times peak-load power), and the top's own worst points are 1.571% on VDD and 1.572% on
-VSS.
+``scripts/ir_maps.py`` first drew each rail of both levels from top-48's and tile-15's sign-off
+runs, and its table summed to 1.694% at most at a placement (``u_tile6``, VDD), where the drop
+check of the same release gave 1.307% (``u_tile7``, VDD). The two read the same layout, and the
+top's figure at the copies differed by up to half::
+
+    sign-off, top-48       u_tile6,VDD,M1,358.5870,156.6000,0.690021    (9.98 mV)
+    drop check, top-48     u_tile6,VDD,M1,358.5870,156.6000,0.693201    (6.80 mV)
+
+The drop check's analysis spreads each copy's current along its M6 pins (5,480 nodes of 3.5 uA
+each for ``u_tile6`` on VDD) and reports the lowest of those nodes, as its network, solved
+again, confirms. Sign-off's draws the copy's
+whole current at one node in the middle of the copy. Its current file shows each of the 20 VDD
+straps of ``u_tile6`` carrying 0.57 to 0.76 mA over its last 3.8 um from the west and 0.25 to
+0.36 mA over its last 7.0 um from the east into x = 358.587 um, the copy's centre, about 3 to
+4 mV along the tile's own straps. That drop enters the top's figure, and the copy's own
+analysis, fed at the same straps, covers the path again. The maps' sum was
+therefore not the drop at a placement, and the maps now take both levels from the drop check
+(``make ir-maps`` after ``make ir-check``) and fail a placement over 2.4%.
+
+Each input was changed alone in the drop check's analysis of top-48. The centre node was
+measured on the network that the analysis writes out as a SPICE deck, with each copy's current
+moved to one node joined to the middle of each of its pin straps and the deck solved again in
+ngspice. These probes ran once outside the project and are not kept in it.
+
+=======================================================  ================  ================
+Top's drop at the copy, VDD                              ``u_tile6`` (mV)  ``u_tile0`` (mV)
+=======================================================  ================  ================
+Drop check as run                                        6.80              3.11
+M8 and M9 at sign-off's 0.401 ohm per square             7.72              3.52
+Sign-off's 16 feed points of 1.6 um per bump             7.00              3.27
+Sign-off's power of each cell and copy (138.98 mW)       6.74              3.07
+All three of sign-off's inputs                           7.88              3.64
+All three, each copy's current at its centre node        9.86              7.56
+The drop check's inputs, current at the centre node      8.94              7.00
+Sign-off, top-48                                         9.98              7.65
+=======================================================  ================  ================
+
+To see whether the drop check's sum bounds the drop at a placement, the networks of the top and
+of all eight copies, with every cell of each copy at its own peak-run power, were joined at the
+copies' pins into one flat deck and solved once (same probes, same inputs as the drop check):
+
+=========  =========================  =========================
+Placement  VDD, flat / drop check mV  VSS, flat / drop check mV
+=========  =========================  =========================
+u_tile0    5.09 / 5.45                6.18 / 6.84
+u_tile1    5.09 / 5.47                6.07 / 6.73
+u_tile2    5.21 / 5.60                5.14 / 5.85
+u_tile3    5.21 / 5.62                5.09 / 5.71
+u_tile4    5.28 / 5.59                5.08 / 5.32
+u_tile5    5.26 / 5.62                5.04 / 5.17
+u_tile6    7.96 / 9.14                5.05 / 5.22
+u_tile7    8.03 / 9.15                5.01 / 5.08
+=========  =========================  =========================
+
+The drop check stays 0.07 to 1.18 mV above the flat figure at every placement, and the top's
+own worst cell reads 12.17 mV flat on VDD against its 12.16 mV. The tile's own worst drop,
+2.34 mV in the drop check against sign-off's 1.88 mV, stayed at 2.35 mV with sign-off's cell
+powers, and the top's own worst cell (12.16 against 11.00 mV) read 12.84 mV with all three of
+sign-off's inputs, so both differences lie in the solvers themselves. One that shows is the
+mesh of the cell rails: sign-off gives the leaf buffer at the top's worst point and the filler
+beside it one voltage, and the drop check reads the buffer 0.17 mV below the filler. Which of
+the two M8 and M9 resistances the kit intends was not settled. With sign-off's, the worst
+placement would read 10.10 mV (``u_tile7``, VDD), 1.44% (1.80% at 1.25 times).
+
+The maps (``runs/img/ir_rfe_top_VDD_top48.png``, ``ir_rfe_top_VSS_top48.png``,
+``ir_rfe_tile_VDD_top48.png`` and ``ir_rfe_tile_VSS_top48.png``) and the table of
+``doc/integration.rst`` were drawn again from the drop check of this release
+(``make ir-maps``, 19 s)::
+
+    u_tile7     VDD   6.81     2.34     9.15     1.307   11.44     1.634    met
+    top         VDD   12.16    -        12.16    1.738   15.20     2.172    met
+    u_tile0     VSS   4.50     2.33     6.84     0.977   8.55      1.221    met
+    top         VSS   11.79    -        11.79    1.684   14.73     2.105    met
+    IR MAPS PASS
 
 .. image:: img/ir_rfe_top_VDD_top48.png
    :width: 640
@@ -378,7 +446,9 @@ Drop maps
 ``ir_rfe_tile_VDD_top40.png`` and ``ir_rfe_tile_VSS_top40.png``) and printed the table of
 ``doc/integration.rst``: every placement sums to 1.691% at most (``u_tile6``, VDD; 2.114% at
 1.25 times peak-load power), and the top's own worst points are 1.611% on VDD and 1.579% on
-VSS. The table equals top-38's.
+VSS. The table equals top-38's. Those sums added each copy's own drop to sign-off's figure at
+the copy's centre node, which is not the drop at its pins (see Drop maps of release 1.1), and
+they are not the figure that a placement is judged on.
 
 .. image:: img/ir_rfe_top_VDD_top40.png
    :width: 640

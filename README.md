@@ -46,7 +46,7 @@ hand-off views to `build/handoff`.
 | Top channels | at most 12 um | widest 11.18 um | top-48 |
 | Outline | 3:2; tile at most 8,100 um2, top at most 117,400 um2 | tile 89.91 um square, 8,083.8 um2; top 414.72 x 276.48 um, 114,661.8 um2 | tile-15, top-48 |
 | SLVT share | at most 32% of cells at each level | tile 11.3%, top 11.7% of its cells, routed | tile-15, top-48 |
-| Static IR drop | 3% per rail at 1.25 x peak power (0.6% tile, 1.8% top) | sign-off at peak-load power: tile 0.27% VDD, 0.25% VSS; top 1.57% VDD, 1.57% VSS; each placement 1.69% at most (2.12% at 1.25 x). The project's check at the peak run's 140.45 mW: every placement 1.31% at most, the top's own worst point 1.74% VDD and 1.68% VSS | tile-15, top-48 |
+| Static IR drop | 3% per rail at 1.25 x peak power (0.6% tile, 1.8% top) | every placement 1.307% at most at the peak run's 140.45 mW (`u_tile7`, VDD; 1.634% at 1.25 x), the top's own worst point 1.738% VDD and 1.684% VSS (2.172% and 2.105% at 1.25 x); each placement below. Sign-off's ir check judges each level alone, against its share: tile 0.27% VDD, 0.25% VSS; top 1.57% VDD, 1.57% VSS | tile-15, top-48 |
 | Idle power | at most 15% of the sustained workload's | 4.226 mW idle against 114.102 mW sustained, 3.7% (gate-level runs of the routed netlists, 100% of 294,315 cells annotated) | top-48 with tile-15 |
 | Peak-load power | for the drop analysis | sign-off over the peak window: tile 13.31 mW, top 138.98 mW with its tiles; the project's peak run 140.45 mW | tile-15, top-48 |
 | Port register skew | within 5% of the period of the mean arrival | tile passes; top 32.5 ps at most (limit 45.5 ps) | tile-15, top-48 |
@@ -58,6 +58,32 @@ hand-off views to `build/handoff`.
 | Cells | planned tile 26,000, top 43,000; sign-off allows 1.5 times | tile 23,966 synthesized (26,995 placed); top 43,099 synthesized (43,009 without buffers and ties; 78,355 placed) | tile-15, top-48 |
 | Strip wires | below 60% of the strip's tracks | 62.1% at the centre cut and 72.2% at the most crowded cut of the routed top, fails | top-48 |
 | Routing | no overflow, no violation | tile 14 and top 111 tracks over in global routing, no router violation at either level | tile-15, top-48 |
+
+The drop at each tile placement is the top's worst drop over the copy's pins plus the copy's own
+worst drop, from the project's drop check (`make ir-check`, then `scripts/ir_maps.py` through
+`make ir-maps`) on the routed netlists of top-48 and tile-15 at the peak run's power. The row `top`
+is the top's own worst cell. The limit is 2.4% at peak-load power, 3% at 1.25 times.
+
+| Placement | Rail | Top mV | Tile mV | Sum mV | Sum % | 1.25 x mV | 1.25 x % |
+|---|---|---|---|---|---|---|---|
+| u_tile0 | VDD | 3.11 | 2.34 | 5.45 | 0.779 | 6.81 | 0.973 |
+| u_tile1 | VDD | 3.13 | 2.34 | 5.47 | 0.782 | 6.84 | 0.977 |
+| u_tile2 | VDD | 3.26 | 2.34 | 5.60 | 0.800 | 7.00 | 1.000 |
+| u_tile3 | VDD | 3.29 | 2.34 | 5.62 | 0.803 | 7.03 | 1.004 |
+| u_tile4 | VDD | 3.25 | 2.34 | 5.59 | 0.799 | 6.99 | 0.998 |
+| u_tile5 | VDD | 3.28 | 2.34 | 5.62 | 0.802 | 7.02 | 1.003 |
+| u_tile6 | VDD | 6.80 | 2.34 | 9.14 | 1.305 | 11.42 | 1.631 |
+| u_tile7 | VDD | 6.81 | 2.34 | 9.15 | 1.307 | 11.44 | 1.634 |
+| top | VDD | 12.16 | - | 12.16 | 1.738 | 15.20 | 2.172 |
+| u_tile0 | VSS | 4.50 | 2.33 | 6.84 | 0.977 | 8.55 | 1.221 |
+| u_tile1 | VSS | 4.39 | 2.33 | 6.73 | 0.961 | 8.41 | 1.202 |
+| u_tile2 | VSS | 3.51 | 2.33 | 5.85 | 0.835 | 7.31 | 1.044 |
+| u_tile3 | VSS | 3.37 | 2.33 | 5.71 | 0.815 | 7.13 | 1.019 |
+| u_tile4 | VSS | 2.98 | 2.33 | 5.32 | 0.760 | 6.65 | 0.950 |
+| u_tile5 | VSS | 2.84 | 2.33 | 5.17 | 0.739 | 6.46 | 0.924 |
+| u_tile6 | VSS | 2.89 | 2.33 | 5.22 | 0.746 | 6.53 | 0.933 |
+| u_tile7 | VSS | 2.74 | 2.33 | 5.08 | 0.725 | 6.34 | 0.906 |
+| top | VSS | 11.79 | - | 11.79 | 1.684 | 14.73 | 2.105 |
 
 ## Using the repository
 
@@ -71,7 +97,7 @@ hand-off views to `build/handoff`.
 | `make signoff` | from an empty build folder: both levels to GDS, the whole sign-off run of the tile and of the top, and the project's own checks on the routed netlists, ending in one verdict line (`make signoff-dry` lists the steps; `SIGNOFF_ALL_RECORD=1` records sign-off's figures, and `SIGNOFF_ALL_RELEASE=1` makes both sign-off runs release runs, which compare with a record written before) |
 | `make handoff` | GDS, netlist, SPEF, SDC, LEF and Liberty of both levels in `build/handoff`, with a manifest of SHA-256 and commit (`make handoff-views` gathers them from the builds as they stand) |
 | `make handoff-check` | the hand-off views read back: every LEF pin against its netlist, and the top timed from the tile's views against flat timing |
-| `make ir-maps` | drop maps of each rail at both levels, with each placement's own drop added, and the table of the drop at each placement |
+| `make ir-maps` | drop maps of each rail at both levels and the table of the drop at each placement, from the analyses of `make ir-check` |
 | `make tile-ci` | the tile through placement, held to its constraints, placement and supplies, and proved equal to the RTL |
 | `make early` | sign-off's early checks of both levels |
 | `make check-floorplan-tile-final check-floorplan-top-final` | utilization, channels, strip crossings, pins, SLVT share and scan chains of the routed layouts |
