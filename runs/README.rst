@@ -646,7 +646,7 @@ uncertainties; before the clock tree, clocks are ideal and hold is only indicati
      - +17.8 (sign-off)
      - 0
      - +2.0 (sign-off)
-     - 14 tracks in global routing, 0 router violations
+     - 14 tracks of overflow in global routing (target of none not met), 0 router violations
      - 0
      - 26,995 placed, 57.7% placed, 60.0% routed, 468 hold buffers
      - `top_route.rst <top_route.rst>`_
@@ -666,7 +666,7 @@ uncertainties; before the clock tree, clocks are ideal and hold is only indicati
      - +17.8 (sign-off)
      - 0
      - +2.0 (sign-off)
-     - 14 tracks in global routing, 0 router violations
+     - 14 tracks of overflow in global routing (target of none not met), 0 router violations
      - 0
      - 26,995 placed, 57.7% placed, 60.0% routed, 468 hold buffers
      - `top_route.rst <top_route.rst>`_
@@ -676,7 +676,7 @@ uncertainties; before the clock tree, clocks are ideal and hold is only indicati
      - +8.8 (sign-off); flat +9.5
      - 0
      - +6.8 (sign-off); flat +4.2 at FF
-     - 111, 0 router violations
+     - 111 (target of none not met), 0 router violations
      - 0
      - 43,099 synthesized, 78,355 placed logic cells, 17,456 hold buffers
      - `top_route.rst <top_route.rst>`_

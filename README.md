@@ -57,7 +57,7 @@ hand-off views to `build/handoff`.
 | Scan | chains of about 1,000 flops at most, one clock each | tile 6 chains of 969 or 970; top 13 on `clk` of 940 or 941 and 1 on `pclk` of 245; all 62 shift in the routed netlists | tile-15, top-48 |
 | Cells | planned tile 26,000, top 43,000; sign-off allows 1.5 times | tile 23,966 synthesized (26,995 placed); top 43,099 synthesized (43,009 without buffers and ties; 78,355 placed) | tile-15, top-48 |
 | Strip wires | below 60% of the strip's tracks | 62.1% at the centre cut and 72.2% at the most crowded cut of the routed top, fails | top-48 |
-| Routing | no overflow, no violation | tile 14 and top 111 tracks over in global routing, no router violation at either level | tile-15, top-48 |
+| Routing | no overflow, no violation | overflow not met: global routing ends 14 tracks over at the tile and 111 at the top; violations met: the router leaves none at either level | tile-15, top-48 |
 
 The drop at each tile placement is the top's worst drop over the copy's pins plus the copy's own
 worst drop, from the project's drop check (`make ir-check`, then `scripts/ir_maps.py` through
