@@ -88,6 +88,25 @@ what = "unread_input"
 names = ["rec_data[137]", "rec_data[138]", "rec_data[139]", "rec_data[140]", "rec_data[141]", "rec_data[142]", "rec_data[143]", "rec_data[281]", "rec_data[282]", "rec_data[283]", "rec_data[284]", "rec_data[285]", "rec_data[286]", "rec_data[287]", "rec_data[425]", "rec_data[426]", "rec_data[427]", "rec_data[428]", "rec_data[429]", "rec_data[430]", "rec_data[431]", "rec_data[569]", "rec_data[570]", "rec_data[571]", "rec_data[572]", "rec_data[573]", "rec_data[574]", "rec_data[575]", "rec_data[713]", "rec_data[714]", "rec_data[715]", "rec_data[716]", "rec_data[717]", "rec_data[718]", "rec_data[719]", "rec_data[857]", "rec_data[858]", "rec_data[859]", "rec_data[860]", "rec_data[861]", "rec_data[862]", "rec_data[863]", "rec_data[1001]", "rec_data[1002]", "rec_data[1003]", "rec_data[1004]", "rec_data[1005]", "rec_data[1006]", "rec_data[1007]", "rec_data[1145]", "rec_data[1146]", "rec_data[1147]", "rec_data[1148]", "rec_data[1149]", "rec_data[1150]", "rec_data[1151]"]
 reason = "The reserved bits of each record are ignored by the block, as the interface states."
 
+# The bench's runs again, with probes bound inside the design that the bench itself must
+# not reach: the tiles' root clock gates and the fetch crossbar's request FIFO counts
+[[extra_bench]]
+top = "rfe_probe_tb"
+files = ["tb/cells/ICGx1_ASAP7_75t_R.sv", "tb/rfe_model.sv", "tb/rfe_stimulus.sv", "tb/rfe_tb.sv", "tb/rfe_probe_tb.sv"]
+plusargs = [
+  "+test=sustained",
+  "+test=peak",
+  "+test=idle",
+  "+test=random +seed=1",
+  "+test=random +seed=2",
+  "+test=core_reset",
+  "+test=apb_reset",
+  "+test=order",
+  "+test=wake",
+  "+test=release",
+  "+test=walk_rate"
+]
+
 # Power over the peak run's steady window, in which every tile requests in
 # every cycle, rather than over the whole run with its reset and ramp
 [power]

@@ -1,0 +1,126 @@
+// Testbench with probes inside the design
+
+`timescale 1ns / 1ps
+
+// Probe results
+package rfe_probe_pkg;
+  int root_gates;
+  longint unsigned root_gate_edges [8];
+  int count_probes;
+endpackage
+
+// Count the edges of a tile's root clock gate
+// The probe is bound to every instance of the gate cell and counts only where the instance
+// path ends in u_tileN.u_clock_gate.u_icg, which the RTL and sign-off's flattened mutant
+// netlists both keep.
+module rfe_root_gate_probe (
+  input logic gated_clk
+);
+  int tile;
+
+  initial begin
+    string path;
+    tile = -1;
+    path = $sformatf("%m");
+    for (int i = 0; i + 25 < path.len(); i++) begin
+      if (path.substr(i, i + 5) == "u_tile" && path.substr(i + 7, i + 25) == ".u_clock_gate.u_icg") begin
+        tile = path.getc(i + 6) - "0";
+      end
+    end
+    if (tile >= 0 && tile < 8) begin
+      rfe_probe_pkg::root_gates++;
+      forever begin
+        @(posedge gated_clk);
+        rfe_probe_pkg::root_gate_edges[tile]++;
+      end
+    end
+  end
+endmodule
+
+// Compare each request FIFO's count with the arbiter's count of the same FIFO
+// The FIFO's own count feeds only its term of the crossbar's busy flag, which the arbiter's
+// term covers, so no port shows a wrong count.
+module rfe_fetch_count_probe (
+  input logic clk,
+  input logic rst_n
+);
+  initial rfe_probe_pkg::count_probes++;
+
+  for (genvar t = 0; t < rfe_pkg::TILES; t++) begin : g_queue
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     rfe_fetch_xbar.g_queue[t].count == rfe_fetch_xbar.u_arbiter.g_queue[t].count)
+      else begin
+        rfe_probe_tb.bench.errors++;
+        if (rfe_probe_tb.bench.errors <= 25) begin
+          $error("request FIFO %0d counts %0d entries, the arbiter %0d", t,
+                 rfe_fetch_xbar.g_queue[t].count, rfe_fetch_xbar.u_arbiter.g_queue[t].count);
+        end
+      end
+  end
+endmodule
+
+// Attach the probes
+// A bind to a module that the design does not contain attaches nothing, so sign-off's
+// flattened mutant netlists build without the count probe.
+bind ICGx1_ASAP7_75t_R rfe_root_gate_probe u_root_gate_probe (.gated_clk(GCLK));
+bind rfe_fetch_xbar rfe_fetch_count_probe u_count_probe (.clk(gated_clk), .rst_n(rst_n));
+
+module rfe_probe_tb;
+
+  localparam int TILES = 8;
+
+  longint unsigned edges_before [TILES];
+  longint quiet_cycles;
+
+  rfe_tb bench ();
+
+  // Report the probes once the power-up reset has ended
+  initial begin
+    wait (bench.powered);
+    if (rfe_probe_pkg::count_probes != 0) begin
+      $display("probes: %0d tile root gates, request FIFO counts compared", rfe_probe_pkg::root_gates);
+    end else begin
+      $display("probes: %0d tile root gates, request FIFO counts not compared, no fetch crossbar module",
+               rfe_probe_pkg::root_gates);
+    end
+    if (rfe_probe_pkg::root_gates != TILES) begin
+      bench.errors++;
+      $error("probes: %0d tile root gates found, expected %0d", rfe_probe_pkg::root_gates, TILES);
+    end
+  end
+
+  // Count the cycles in which the bench expects no activity
+  always @(posedge bench.clk) begin
+    if (bench.expect_quiet) begin
+      quiet_cycles++;
+    end
+  end
+
+  always @(posedge bench.expect_quiet) begin
+    edges_before = rfe_probe_pkg::root_gate_edges;
+    quiet_cycles = 0;
+  end
+
+  // Check that every tile's root gate stayed closed
+  // The idle run raises the flag once every tile has drained and the status reads idle. An
+  // open gate changes no port, since an idle tile loads only values that it holds or that no
+  // output reads, but its clock tree then draws idle power.
+  always @(negedge bench.expect_quiet) begin
+    string text;
+    text = "";
+    for (int t = 0; t < TILES; t++) begin
+      if (edges_before[t] == 0) begin
+        text = {text, $sformatf(" tile %0d never clocked before;", t)};
+      end else if (rfe_probe_pkg::root_gate_edges[t] != edges_before[t]) begin
+        text = {text, $sformatf(" tile %0d passed %0d edges;", t, rfe_probe_pkg::root_gate_edges[t] - edges_before[t])};
+      end
+    end
+    if (text != "") begin
+      bench.errors++;
+      $error("root clock gate open over %0d idle cycles:%s", quiet_cycles, text);
+    end else begin
+      $display("probes: every tile root gate closed over %0d idle cycles", quiet_cycles);
+    end
+  end
+
+endmodule
