@@ -6,25 +6,41 @@
 package rfe_probe_pkg;
   int root_gates;
   longint unsigned root_gate_edges [8];
+  bit idle_stretch;
+  string open_gates [$];
   int count_probes;
 endpackage
 
-// Count the edges of a tile's root clock gate
-// The probe is bound to every instance of the gate cell and counts only where the instance
-// path ends in u_tileN.u_clock_gate.u_icg, which the RTL and sign-off's flattened mutant
-// netlists both keep.
-module rfe_root_gate_probe (
+// Watch one clock gate
+// The probe is bound to every instance of the gate cell. It counts the edges of a tile's root
+// gate, found by an instance path that ends in u_tileN.u_clock_gate.u_icg, which the RTL and
+// sign-off's flattened mutant netlists both keep. Any gate that passes an edge in the idle
+// run's stretch is noted by name.
+module rfe_gate_probe (
   input logic gated_clk
 );
   int tile;
+  string gate;
+  bit noted;
+
+  function automatic void note_open();
+    if (!noted) begin
+      noted = 1;
+      rfe_probe_pkg::open_gates.push_back(gate);
+    end
+  endfunction
 
   initial begin
     string path;
     tile = -1;
     path = $sformatf("%m");
-    for (int i = 0; i + 25 < path.len(); i++) begin
+    gate = path;
+    for (int i = 0; i < path.len(); i++) begin
       if (path.substr(i, i + 5) == "u_tile" && path.substr(i + 7, i + 25) == ".u_clock_gate.u_icg") begin
         tile = path.getc(i + 6) - "0";
+      end
+      if (path.substr(i, i + 12) == ".u_gate_probe") begin
+        gate = path.substr(0, i - 1);
       end
     end
     if (tile >= 0 && tile < 8) begin
@@ -32,7 +48,14 @@ module rfe_root_gate_probe (
       forever begin
         @(posedge gated_clk);
         rfe_probe_pkg::root_gate_edges[tile]++;
+        if (rfe_probe_pkg::idle_stretch) begin
+          note_open();
+        end
       end
+    end else begin
+      wait (rfe_probe_pkg::idle_stretch);
+      @(posedge gated_clk iff rfe_probe_pkg::idle_stretch);
+      note_open();
     end
   end
 endmodule
@@ -62,7 +85,7 @@ endmodule
 // Attach the probes
 // A bind to a module that the design does not contain attaches nothing, so sign-off's
 // flattened mutant netlists build without the count probe.
-bind ICGx1_ASAP7_75t_R rfe_root_gate_probe u_root_gate_probe (.gated_clk(GCLK));
+bind ICGx1_ASAP7_75t_R rfe_gate_probe u_gate_probe (.gated_clk(GCLK));
 bind rfe_fetch_xbar rfe_fetch_count_probe u_count_probe (.clk(gated_clk), .rst_n(rst_n));
 
 module rfe_probe_tb;
@@ -99,12 +122,13 @@ module rfe_probe_tb;
   always @(posedge bench.expect_quiet) begin
     edges_before = rfe_probe_pkg::root_gate_edges;
     quiet_cycles = 0;
+    rfe_probe_pkg::idle_stretch = bench.test == "idle";
   end
 
-  // Check that every tile's root gate stayed closed
-  // The idle run raises the flag once every tile has drained and the status reads idle. An
-  // open gate changes no port, since an idle tile loads only values that it holds or that no
-  // output reads, but its clock tree then draws idle power.
+  // Check the gates over each quiet stretch
+  // In the idle run every unit has drained, so every gate must stay closed. In the release run
+  // records wait in a cluster link, whose gates open, but no tile may be clocked. An open gate
+  // changes no port, yet its clock tree draws idle power.
   always @(negedge bench.expect_quiet) begin
     string text;
     text = "";
@@ -117,9 +141,25 @@ module rfe_probe_tb;
     end
     if (text != "") begin
       bench.errors++;
-      $error("root clock gate open over %0d idle cycles:%s", quiet_cycles, text);
+      $error("root clock gate open over %0d quiet cycles:%s", quiet_cycles, text);
     end else begin
-      $display("probes: every tile root gate closed over %0d idle cycles", quiet_cycles);
+      $display("probes: every tile root gate closed over %0d quiet cycles", quiet_cycles);
+    end
+
+    if (rfe_probe_pkg::idle_stretch) begin
+      rfe_probe_pkg::idle_stretch = 0;
+      if (rfe_probe_pkg::open_gates.size() != 0) begin
+        text = "";
+        foreach (rfe_probe_pkg::open_gates[i]) begin
+          if (i < 5) begin
+            text = {text, " ", rfe_probe_pkg::open_gates[i]};
+          end
+        end
+        bench.errors++;
+        $error("%0d clock gates passed an edge in the idle stretch:%s", rfe_probe_pkg::open_gates.size(), text);
+      end else begin
+        $display("probes: every clock gate closed over the idle stretch");
+      end
     end
   end
 
