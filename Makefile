@@ -9,6 +9,7 @@ include scripts/check_floorplan.mk
 include scripts/gate_sim.mk
 include scripts/flat_timing.mk
 include scripts/power.mk
+include scripts/bench_probes.mk
 -include model/model.mk
 
 SIGNOFF ?= signoff

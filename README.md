@@ -106,11 +106,12 @@ is the top's own worst cell. The limit is 2.4% at peak-load power, 3% at 1.25 ti
 | `make power-check ir-check` | idle against sustained power, and the drop at every tile placement, from gate-level runs |
 | `make tile-clock-report` | the tile's insertion, skew and the gating check of its root gate |
 | `make test-floorplan-check test-gate-sim-checks test-flat-timing test-power-checks` | each of the project's own checks failing on its bad inputs in `tests/cases/` |
+| `make test-bench-probes` | the probe bench passing on the RTL and failing on each mutant in `tests/cases/` that its probes target |
 | `make model` | the Murphi models of the record distribution (outside CI; needs the Debian package rumur) |
 
 CI runs `.ci/run`, which calls `make test`, the tile's flow and checks, the floorplan checks,
-the failing cases of the gate-level and flat timing checks, and the early sign-off checks of
-both levels from an empty build folder.
+the failing cases of the gate-level and flat timing checks and of the probe bench, and the
+early sign-off checks of both levels from an empty build folder.
 
 The project needs the `signoff` command, which is the project's sign-off; OpenROAD-flow-scripts
 at `$FLOW_HOME`; Verilator; KLayout; Python 3 with matplotlib for the drop maps and layout pictures; and the team's synthesis, place-and-route, simulation and
