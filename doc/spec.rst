@@ -883,7 +883,8 @@ Verification
 The testbench drives ``rfe_top`` from *Broadbill-RFE interface* alone and checks every output
 against its own reference model: block records and beats per tile in take order, requests on
 the bank ports, the release pulses, status, and that no control output is active during a
-core reset. Each run is selected by a plusarg (``+test=NAME``).
+core reset. Each run is selected by a plusarg (``+test=NAME``). A second bench repeats every
+run with probes inside the design (see Probes inside the design).
 
 .. list-table::
    :header-rows: 1
@@ -903,7 +904,7 @@ core reset. Each run is selected by a plusarg (``+test=NAME``).
      - passes
    * - ``idle``
      - 6,000 cycles with no records, with no output activity and the status idle. Gives the
-       activity for idle power.
+       activity for idle power. Under the probe bench every clock gate must stay closed.
      - passes
    * - ``random +seed=1``, ``random +seed=2``
      - Mixed traffic with random maps, beat counts, gaps and back-pressure, including empty
@@ -971,8 +972,14 @@ loads data that no output reads before the next record replaces it. The top hold
 tile's response data at zero, so even the attribute link's output register, which the bypass
 feeds from ``frsp_data``, keeps its value.
 
-The tile therefore has a testbench of its own, ``rfe_tile_tb``, which drives ``rfe_tile``
-alone and which sign-off runs as an extra bench of the tile. Its one run, ``idle_gate``, lets
+The top's probe bench therefore watches the gates from inside the design (see Probes inside
+the design). Once every tile has drained in the ``idle`` run and the status reads idle, no
+clock gate of the design may pass an edge in the 6,000 cycles that follow. In the ``release``
+run no tile's root gate may pass one in the 200 cycles in which records wait in cluster 3's
+link.
+
+The tile also has a testbench of its own, ``rfe_tile_tb``, which drives ``rfe_tile`` alone
+and which sign-off runs as an extra bench of the tile. Its one run, ``idle_gate``, lets
 the tile go idle after reset and after one triangle with two beats, then changes
 ``rec_data``, ``rec_cluster``, ``frsp_entry`` and ``frsp_data`` in every cycle for 64 cycles
 with their valids low. Every output must hold. A tile whose clock still runs passes
@@ -1018,19 +1025,68 @@ The counterexamples of the protocol model become these cases:
 The sustained run measures the stated throughput and gives the activity for power. The peak
 and idle runs give the activity for drop and idle power, each analyzed alone.
 
+Probes inside the design
+------------------------
+
+Sign-off runs the bench on the synthesized and final netlists as well as on the RTL, and its
+design check fails a bench that reaches inside the design. ``rfe_tb`` therefore keeps to the
+ports. A second top, ``rfe_probe_tb``, instantiates it unchanged and binds two probes into the
+design:
+
+- A probe on every instance of the clock gate cell. It counts the edges of each tile's root
+  gate, the instance whose path ends in ``u_tileN.u_clock_gate.u_icg``, and notes any gate
+  that passes an edge in the idle run's stretch. A run fails unless it finds all eight root
+  gates, each of which has passed an edge before a quiet stretch begins.
+- An assertion in ``rfe_fetch_xbar`` that each request FIFO's count equals the arbiter's count
+  of the same FIFO at every edge of the crossbar's gated clock, outside its synchronized
+  reset. Both counts take the same push and pop on that clock. Only the FIFO's own count
+  feeds its term of the crossbar's busy flag, and the arbiter's term covers it, so no port
+  shows a wrong count.
+
+Sign-off runs ``rfe_probe_tb`` with the bench's eleven runs as an extra bench of the top. An
+extra bench runs in the coverage and mutant checks only, and a release run counts the bench
+alone. A bind to a module that the design does not contain attaches nothing, so the probe
+bench also builds on sign-off's flattened mutant netlist, which keeps the names of the gate
+instances but has no fetch crossbar module. After the power-up reset each run prints a
+``probes:`` line with what it found. ``make test-bench-probes`` runs the probe bench in the
+simulator on the RTL and on the four mutants in ``tests/cases/``, each of which must fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 22 22
+
+   * - Run
+     - Clock gates
+     - FIFO counts
+   * - ``rfe_tb`` on the RTL and on the netlists: sign-off's bench, coverage, mutant and
+       gate-level checks, and the power runs
+     - not checked
+     - not checked
+   * - ``rfe_probe_tb`` on the RTL: sign-off's coverage check and ``make test-bench-probes``
+     - checked
+     - checked
+   * - ``rfe_probe_tb`` on sign-off's flattened mutant netlist of the top, with and without a
+       mutant
+     - checked
+     - not checked
+   * - The tile's sign-off run, whose benches are ``rfe_tb`` and ``rfe_tile_tb``
+     - not checked
+     - not checked
+
 Coverage
 --------
 
 Sign-off measures line and branch coverage of the RTL over all runs together, and counts each
 module once however often it is instantiated. The runs reach every counted line and branch at
-both levels: 812 lines and 335 branches at the top, and 410 lines and 146 branches in the
-tile, against a bar of 90%. No code is excluded. Sign-off leaves out four points in constant
-functions, such as the default map. Full coverage does not show that a corner case happened
-in the right cycle, so the ``release`` run makes the protocol model's counterexamples
-directly. Each of its cases was seen to fail in a scratch copy of the RTL with the fault that
-it targets: a marker that holds the count from before the take, a tile that passes an end of
-batch with its markers full, and an end of batch pending only for its destinations. From RTL
-freeze on, ``make test`` and so CI run the coverage check as well.
+both levels: 812 lines and 335 branches at the top, and 410 lines and 146 branches in the tile,
+against a bar of 90%. The bench alone reaches them too, without the probe bench's runs. No code
+is excluded. Sign-off leaves out four points in constant functions, such as the default map.
+Full coverage does not show that a corner case happened in the right cycle, so the ``release``
+run makes the protocol model's counterexamples directly. Each of its cases was seen to fail in
+a scratch copy of the RTL with the fault that it targets: a marker that holds the count from
+before the take, a tile that passes an end of batch with its markers full, and an end of batch
+pending only for its destinations. From RTL freeze on, ``make test`` and so CI run the coverage
+check as well.
 
 RTL freeze
 ----------
@@ -1051,19 +1107,44 @@ Changes after the freeze:
 Mutants
 -------
 
-Sign-off draws mutants from the RTL and runs the bench on each. The last run caught 28 of 30
-mutants over all modules and 19 of 20 in control logic, against bars of 26 and 14. Three
-mutants survive, and none of them changes an output of ``rfe_top``:
+Sign-off draws mutants from the RTL and runs both benches of the top on each. The function
+checks of the top on commit 5f091de (RUN_NAME) caught 30 of 30 mutants over all modules and
+19 of 20 in control logic, against bars of 26 and 14. They drew the same mutants as run
+top-48. The bench alone, which is what a release run counts, caught 28 and 19, as in top-48.
 
-- Holding a tile's queue-occupied flag high, or its root gate enable high, only keeps the
-  tile's clock open when idle, which the top's ports do not show (see Idle clock of a tile).
-  The tile's ``idle_gate`` run fails on both, but it drives the tile alone, so only the tile's
-  own draw can use it.
-- Clearing the count of a request FIFO in the fetch crossbar every cycle changes only that
-  FIFO's term of the crossbar's busy flag. The arbiter keeps a count of the same FIFO with the
-  same push, pop, clock and reset, so the two counts are equal in every cycle and the
-  arbiter's term already holds the flag high. A scratch copy of the RTL with an assertion of
-  that equality passed every run. No test at the ports can tell this mutant apart.
+Run top-48 left three survivors, none of which changes an output of ``rfe_top``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 30 16
+
+   * - Mutant
+     - Change
+     - Failing test
+     - RUN_NAME
+   * - 20
+     - ``rtl/tile/rfe_record_queue.sv`` line 66: bit 2 of ``entry_valid`` stuck at 1 in the
+       queue-occupied flag of ``u_tile5``, which stays busy, with its root gate open, once it
+       has taken a record
+     - the probe bench's ``idle`` run (tile 5's root gate passes 6,000 edges)
+     - caught
+   * - 26
+     - ``rtl/tile/rfe_tile.sv`` line 66: ``busy_q || arrival_q || rec_valid`` stuck at 1 in the
+       root gate enable of ``u_tile6``
+     - the probe bench's ``idle`` and ``release`` runs
+     - caught
+   * - 99
+     - ``rtl/top/rfe_fetch_xbar.sv`` line 151: the reset condition stuck for
+       ``u_fetch_xbar.g_queue[5].count``, which is cleared at every edge
+     - the probe bench's count comparison, in every run but ``release``
+     - survives
+
+Mutant 99 survives because sign-off simulates its mutants in one flattened netlist of the top,
+which has no fetch crossbar module to bind the comparison to and keeps no name of the count. No
+test at the ports can tell it apart, since the arbiter's count of the same FIFO holds the
+crossbar's busy flag high. ``make test-bench-probes`` shows the comparison failing on it in
+the RTL, with the other two and one fault outside the draw, the fetch crossbar's gate held
+open, which only the idle run's check of every gate catches.
 
 The tile's last run left three survivors in the walker's prediction of a walk's last cycle:
 the culled or empty flag, and the width test and the column compare of a last screen tile of
