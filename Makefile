@@ -8,6 +8,7 @@ include flow/rfe_top/flow.mk
 include scripts/check_floorplan.mk
 include scripts/gate_sim.mk
 include scripts/flat_timing.mk
+include scripts/top_buffers.mk
 include scripts/power.mk
 include scripts/bench_probes.mk
 -include model/model.mk
