@@ -215,14 +215,16 @@ def moved_registers(base_name, base, name, run):
     reference = {key: next(float(row["early_ps"]) for row in data["registers"]
                            if row["gate"] == "reference" and row["clock"] == "clk")
                  for key, data in (("base", base), ("run", run))}
+    moved = reference["run"] - reference["base"]
     rows = []
     for (unit, drives), changes in sorted(groups.items()):
         if len(changes) < 16:
             continue
-        rows.append([unit, f"{drives[0]} to {drives[1]}", len(changes), median(changes)])
+        rows.append([unit, f"{drives[0]} to {drives[1]}", len(changes), median(changes),
+                     median(change - moved for change in changes)])
     show(f"Change of the late clock arrival from {base_name} to {name} by unit and gate drive (FF; ps; "
          f"reference early arrival {reference['base']:.1f} to {reference['run']:.1f} ps)",
-         ["unit", "gate", "registers", "late_change"], rows)
+         ["unit", "gate", "registers", "late_change", "against_reference"], rows)
 
 
 def repair_class(row):
