@@ -700,3 +700,13 @@ uncertainties; before the clock tree, clocks are ideal and hold is only indicati
      - 0
      - as top-48
      - `release.rst <release.rst>`_
+   * - top-47r
+     - rfe_top
+     - rebuild of top-47's settings (``TOP_STRONG_GATE_SINKS=64`` on make's command line) on release 1.1's build from the clock tree stage to the GDS, four threads; sign-off's parasitics only
+     - +9.9 (this record's timing with the tile's views)
+     - not recorded
+     - +6.3 at FF (this record's timing)
+     - 152, 0 router violations
+     - not run
+     - 73,527 placed logic cells, 12,702 hold buffers, as top-47
+     - `top_buffers.rst <top_buffers.rst>`_

@@ -105,13 +105,14 @@ is the top's own worst cell. The limit is 2.4% at peak-load power, 3% at 1.25 ti
 | `make flat-timing` | both levels timed flat from sign-off's netlists and parasitics |
 | `make power-check ir-check` | idle against sustained power, and the drop at every tile placement, from gate-level runs |
 | `make tile-clock-report` | the tile's insertion, skew and the gating check of its root gate |
-| `make test-floorplan-check test-gate-sim-checks test-flat-timing test-power-checks` | each of the project's own checks failing on its bad inputs in `tests/cases/` |
+| `make top-buffer-classes` | the routed top's hold buffers sorted by the paths that they pad, with skew, slack and stage, and its repair and port buffers, from sign-off's netlist and parasitics (`make top-buffer-tree` reads the clock tree stage's database) |
+| `make test-floorplan-check test-gate-sim-checks test-flat-timing test-top-buffer-classes test-power-checks` | each of the project's own checks failing on its bad inputs in `tests/cases/` |
 | `make test-bench-probes` | the probe bench passing on the RTL and failing on each mutant in `tests/cases/` that its probes target |
 | `make model` | the Murphi models of the record distribution (outside CI; needs the Debian package rumur) |
 
 CI runs `.ci/run`, which calls `make test`, the tile's flow and checks, the floorplan checks,
-the failing cases of the gate-level and flat timing checks and of the probe bench, and the
-early sign-off checks of both levels from an empty build folder.
+the failing cases of the gate-level, flat timing and buffer class checks and of the probe
+bench, and the early sign-off checks of both levels from an empty build folder.
 
 The project needs the `signoff` command, which is the project's sign-off; OpenROAD-flow-scripts
 at `$FLOW_HOME`; Verilator; KLayout; Python 3 with matplotlib for the drop maps and layout pictures; and the team's synthesis, place-and-route, simulation and
@@ -147,9 +148,11 @@ results to live elsewhere.
   [signoff/pending](signoff/pending); see [runs/top_route.rst](runs/top_route.rst).
 - The hold buffers: the tile's fell from 1,416 to 468 (record and configuration inputs now
   timed from their earliest change, and the repair pads only ends that miss its margin), and
-  the whole die's from 27,940 to 21,200, but the top's rose from 16,612 to 17,456. Why the
-  stronger clock gates of release 1.1 raised the top's count over top-47's 12,702 was not
-  traced (see [runs/top_route.rst](runs/top_route.rst)).
+  the whole die's from 27,940 to 21,200, but the top's rose from 16,612 to 17,456, 4,754 over
+  top-47's 12,702. With the stronger gates the clock tree stage's hold repair left 891 ends
+  unpadded, which the routed repair padded to its larger margins, and global routing padded
+  1,083 tile outputs that need none after routing. About 4,990 of the top's buffers lie beyond
+  the routed repair's own margins (see [runs/top_buffers.rst](runs/top_buffers.rst)).
 
 ## Release 1.1
 
