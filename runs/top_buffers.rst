@@ -207,7 +207,7 @@ total                                  17,099  17,585
 
 Loads, wire and slack are top-48's medians. The ports' buffers are what sign-off asks of
 every port that switches, and 223 of them sit on paths with under 20 ps of setup slack. The
-placement's long wires and fanout trees and the tree stage's inverter pairs make up three
+placement's long wires and fanout trees and the tree stage's inverter pairs make up four
 fifths of the rest, and they now sit on paths with 170 to 200 ps of setup slack at SS.
 
 Causes to cut, ranked by buffers
@@ -227,18 +227,18 @@ judged by a new run.
    margins; 811 in top-47r): the tree and global-route repairs pad on estimated wires and may
    keep slack in hand, and their misses or surplus carry to the routed repair. Tile to output
    (1,083), scan (1,235), record (1,062) and the paths inside the top (892, mostly into the
-   link's head registers) gain most. Suggested
-   change: give the top's tree and global-route stages the tile's hold setting
-   (``tools/hold_repair.tcl``) and a negative hold margin, so that they pad clear misses only,
-   and leave the rest to the routed repair on extracted wires.
-2. The flat timing margins on the inputs (about 3,190 more, record 2,930 and response 260): 24 ps on the
-   record inputs and 12 ps on the other ``clk`` inputs cover the mean over both levels'
-   registers lying before the top's own. Suggested change: balance the tiles' registers to
+   link's head registers) gain most. Suggested change: give the top's tree and global-route
+   stages the tile's hold setting (``tools/hold_repair.tcl``) and a negative hold margin, so
+   that they pad clear misses only, and leave the rest to the routed repair on extracted
+   wires.
+2. The flat timing margins on the inputs (about 3,190 more, record 2,930 and response 260):
+   24 ps on the record inputs and 12 ps on the other ``clk`` inputs cover the mean over both
+   levels' registers lying before the top's own. Suggested change: balance the tiles' registers to
    the top's own mean, not only to each other, and then lower ``TOP_FLAT_HOLD_MARGIN`` and
    ``TOP_FLAT_PORT_HOLD_MARGIN`` to what flat timing's read-back needs.
 3. The routed repair's 10 ps margin (about 2,430 more): suggested change, measure the router's
    extraction against sign-off's on these ends and cut the margin to that gap; sign-off's
-   hold slack is 6.8 ps at FF today, so this cut has the least room.
+   hold slack is 6.8 ps today, so this cut has the least room.
 4. The need at zero margin (about 6,850, of which record 5,050, response 1,180 and scan
    560): the minimum input delay of 0 at the mean register against ±5% derates on the tree's
    latency. Suggested changes: clock the link and response registers earlier than the mean,
@@ -254,7 +254,7 @@ buffers and the tree stage's inverter pairs, within slew and load limits.
 What was not traced
 -------------------
 
-- The routed repair's own view: the router keeps no database between its rounds, so why its
+- The routed repair's own view: the flow keeps no database between its rounds, so why its
   first pass found 5,273 ends under margin in top-48 (against 2,660 in top-47r), and why the
   link's head registers (763 buffers) and the shift paths (2,020) end 36 and 20 ps past their
   margin, rests on the repair's counts, not on timing of that state.
