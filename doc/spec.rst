@@ -1108,7 +1108,7 @@ Mutants
 -------
 
 Sign-off draws mutants from the RTL and runs both benches of the top on each. The function
-checks of the top on commit 5f091de (RUN_NAME) caught 30 of 30 mutants over all modules and
+checks of the top on commit 5f091de (run top-bench-1) caught 30 of 30 mutants over all modules and
 19 of 20 in control logic, against bars of 26 and 14. They drew the same mutants as run
 top-48. The bench alone, which is what a release run counts, caught 28 and 19, as in top-48.
 
@@ -1121,7 +1121,7 @@ Run top-48 left three survivors, none of which changes an output of ``rfe_top``:
    * - Mutant
      - Change
      - Failing test
-     - RUN_NAME
+     - top-bench-1
    * - 20
      - ``rtl/tile/rfe_record_queue.sv`` line 66: bit 2 of ``entry_valid`` stuck at 1 in the
        queue-occupied flag of ``u_tile5``, which stays busy, with its root gate open, once it

@@ -710,3 +710,13 @@ uncertainties; before the clock tree, clocks are ideal and hold is only indicati
      - not run
      - 73,527 placed logic cells, 12,702 hold buffers, as top-47
      - `top_buffers.rst <top_buffers.rst>`_
+   * - top-bench-1
+     - rfe_top
+     - sign-off's function checks (``--only lock,design,bench,mutants,coverage``) on commit 5f091de with the probe bench: SIGNOFF PARTIAL, 5 of 5 passed
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - mutants 30 of 30 and 19 of 20; coverage 812 of 812 lines, 335 of 335 branches
+     - `top_bench.rst <top_bench.rst>`_
