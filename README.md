@@ -52,7 +52,7 @@ hand-off views to `build/handoff`.
 | Port register skew | within 5% of the period of the mean arrival | tile passes; top 32.5 ps at most (limit 45.5 ps) | tile-15, top-48 |
 | Sustained throughput | at least 4 attribute beats per cycle | 5.19 on the RTL | `+test=sustained` |
 | Fetch round trip | at most 7 cycles without bank time | 5 by construction; the bench bounds beat latency | `+test=wake` |
-| Mutants caught | 26 of 30 over all modules, 14 of 20 in control logic | top 28 of 30 and 19 of 20; tile 30 of 30 and 20 of 20 | top-48, tile-15 |
+| Mutants caught | 26 of 30 over all modules, 14 of 20 in control logic | top 30 of 30 and 19 of 20 with the probe bench (28 of 30 by the design's own bench, which a release run counts); tile 30 of 30 and 20 of 20 | top-bench-1, tile-15 |
 | Coverage | 90% of lines and branches | passes at both levels | top-48, tile-15 |
 | Scan | chains of about 1,000 flops at most, one clock each | tile 6 chains of 969 or 970; top 13 on `clk` of 940 or 941 and 1 on `pclk` of 245; all 62 shift in the routed netlists | tile-15, top-48 |
 | Cells | planned tile 26,000, top 43,000; sign-off allows 1.5 times | tile 23,966 synthesized (26,995 placed); top 43,099 synthesized (43,009 without buffers and ties; 78,355 placed) | tile-15, top-48 |
