@@ -5,7 +5,9 @@ Plan review findings
 The plan was reviewed from the requirements and the plan alone, in three passes: ordinary
 operation, then limits, errors and mode changes, then the budgets. A second review of the
 corrected plan added cases R1 to R4. The top's later restructuring changed the architecture,
-and its changes were reviewed the same way in cases C1 to C6. Each row gives a failing case
+and its changes were reviewed the same way in cases C1 to C6. Release 1.2 holds the active map
+twice and splits the crossbars' control at the centre cut, and that revision was reviewed by
+one new reviewer from the requirements and the revised plan alone, in cases D1 to D6. Each row gives a failing case
 that was worked through the plan, its severity, what was done, and the test or run that covers
 it. Testbench runs are named by their plusargs (``+test=NAME``) and layout runs by their run
 records. A row whose check needs a layout, flat timing or a drop analysis says so while that
@@ -351,3 +353,64 @@ run does not yet exist.
        rectangle rule of M3 at every rail via (top-33); it stands 0.33 um east of the centre.
      - sign-off's ir check of top-35 and the project's drop check of top-35 (1.75% and 1.67%
        at the top's own worst point, every placement 1.33% at most)
+   * - D1
+     - With the control split at the centre cut, a tile's decision on the head of a cluster on
+       the other side, the clear back to that cluster's pending mask and its retire, and the
+       arbiter's request and grant between a tile's FIFO mirror and a bank on the other side
+       cross the cut twice in one cycle. Each half fills to its outer edge, so such a loop can
+       run the guide's whole width, and the plan gives it no timing figure.
+     - serious as reported
+     - None to the structure. Both halves lie inside the same 110 x 24 um guide that held the
+       whole control before the split, so a loop within the guide is no longer than it was,
+       and the routes from the guide to the columns' select registers and the bank ports are
+       unchanged. A pipeline stage is no fix, since it would lengthen the credit loops and
+       the fetch round trip. The placed and routed timing is the judge.
+     - setup repair at global routing of top-50 (worst slack +10.1 ps after repair), and
+       sign-off's slack check of the routed top of release 1.2
+   * - D2
+     - The derivation of the strip's crossings covers only the three column cuts, while the
+       bound had always been missed at the guide's east edge. It leaves out the active beat
+       count, and it says both that each column expands its masks locally and that the outer
+       columns take 128 decoded bits.
+     - minor
+     - The plan now says that each column's masks are decoded from its half's copy, wherever
+       the placer puts the comparators, and that the sweep of every 2 um, placed and routed,
+       judges the bound. The beat count crosses on 4 nets.
+     - the floorplan check's sweep after global placement and on the routed top
+   * - D3
+     - The plan gives the commit's load of the east copy, far from the synchronizer, no
+       budget, and the staged map's paths to both copies no bound. A stage ahead of one copy
+       or a synchronizer of its own would let the copies differ for a cycle.
+     - minor
+     - None needed in the RTL. One synchronizer and one clock gate load both copies, and the
+       gate's output is a clock, which the tree delivers to both copies at the same edge.
+       The staged map's paths to both copies are bounded at one ``clk`` period by the
+       constraints' maximum delay from ``pclk`` to ``clk``, whose written reason covers them.
+     - sign-off's crossings and slack checks of the top; the bench's commit and reset runs
+   * - D4
+     - Synthesis can merge the two copies, which have the same inputs, and leave one half of
+       the strip reading the other's.
+     - minor
+     - Synthesis keeps every register. The floorplan script stops with an error when either
+       copy has no register.
+     - the floorplan step of every top build (FLW-936)
+   * - D5
+     - The narrowed channel between the rows and the south margin carry more than the plan
+       listed (the north row's outputs and each tile's jogs to its eighth of the south edge),
+       and the die table, the bump offsets over each placement and the drop figures describe
+       the old floorplan.
+     - minor
+     - The plan lists what the channel and the margin carry and gives the new rows. Global
+       routing shows no overflow in either, and the drop is analysed again at every
+       placement.
+     - global routing of the release 1.2 top; the drop check and sign-off's ir check of
+       release 1.2
+   * - D6
+     - A core reset during the acknowledge of a commit can end with the default map or the
+       staged map, depending on whether the ``pclk`` side saw the acknowledge. This predates
+       the change.
+     - minor
+     - None. Both copies agree in either outcome, and the interface tells software to commit
+       again after a core reset if it wants the staged map.
+     - ``+test=core_reset`` (a commit pending across a core reset) and ``+test=apb_reset``
+

@@ -50,7 +50,8 @@ Units
 Level  Unit                       Function
 =====  =========================  ===============================================================
 top    ``rfe_apb_regs``           APB slave on ``pclk``: staged map, beats, commit, status
-top    ``rfe_cfg_cdc``            commit handshake into the ``clk`` domain, active map and beats
+top    ``rfe_cfg_cdc``            commit handshake into the ``clk`` domain, a copy of the active
+                                  map for each half of the strip, active beats
 top    ``rfe_column_cfg`` (x4)    each column's two 64-bit masks, expanded from the active map
 top    ``rfe_link_in`` (x8)       cluster link buffer of 4 entries, the input register, box
                                   reduced to column and row masks at capture, head register
@@ -292,9 +293,13 @@ Software writes the staged map and beat count over APB and then launches a commi
 four-phase request and acknowledge carries it into the ``clk`` domain. The ``pclk`` side
 holds the request high with the staged values stable. The ``clk`` side copies them into the
 active configuration and raises the acknowledge, and each side drops its signal when it sees
-the other's. The active 192-bit map crosses the north strip once, and each tile column
-expands its two tiles' 64-bit masks locally into registers that drive the tiles' ``cfg_``
-ports.
+the other's. The active 192-bit map is held twice, once in each half of the strip, and both
+copies load from the staged map at the same edge, so they never differ and the commit takes
+no longer than with one copy. The west copy serves the distribution stages of clusters 0 to 3
+and columns 0 and 1, the east copy clusters 4 to 7 and columns 2 and 3. The staged map
+therefore crosses the middle of the strip once, from the staged words' flops, and each tile
+column expands its two tiles' 64-bit masks locally into registers that drive the tiles'
+``cfg_`` ports.
 
 Software commits only while the status register shows the block idle. A commit made while
 traffic flows takes effect between two records of the distribution. Records already tested
@@ -449,18 +454,20 @@ Die and channels
 The array is four tiles wide with five channels, between the tiles and at the east and west
 ends. The floorplan script takes the width nearest to four tiles and five 11 um channels on
 the site and M5 grids, sets the height to two thirds of it, and shares the rest of the width
-among the channels. A channel separates the rows and a margin lies below the south row. The
-strip above the north row takes the rest of the height.
+among the channels. A channel of about 8 um separates the rows and a margin of about 6 um lies
+below the south row, and the strip above the north row takes the rest of the height. Until
+release 1.1 the channel between the rows was 11 um and the margin 10 um, and the strip was
+75.33 um tall (see Crossings of the split strip).
 
 =============  ============================================================
 Figure         Value
 =============  ============================================================
 Die width      414.72 um
 Die height     276.48 um (3:2)
-Channels       10.75 to 11.23 um between columns and at the ends, 11.07 um
+Channels       10.75 to 11.18 um between columns and at the ends, 7.83 um
                between the rows, against the limit of 12 um
-Rows           south row from y = 10.26 um, north row from y = 111.24 um
-North strip    from y = 201.15 um, 75.33 um tall
+Rows           south row from y = 5.94 um, north row from y = 103.68 um
+North strip    from y = 193.59 um, 82.89 um tall
 =============  ============================================================
 
 =======  ========  ============  ============
@@ -484,8 +491,12 @@ under its own pins along the north edge of the strip. Each tile column's output 
 request FIFO ports and response registers lie in a band above that column. The crossbars'
 control (``rfe_record_control``, ``rfe_distribute`` and ``rfe_fetch_arbiter``) lies in a guide
 of 110 x 24 um in the middle of the strip, halfway between the clusters at its two ends, so
-that each decision reaches any cluster or column in half the strip. APB, configuration and
-reset logic sit at the west end. Placement is timing driven.
+that each decision reaches any cluster or column in half the strip. The guide is split at the
+centre cut by what each part serves. A cluster's pending masks, release counts and
+distribution stage, a bank's arbiter and the west or east map copy stand on the side of
+their cluster, bank or half, and a tile's token, credits, batch markers and request FIFO
+mirror on the side of its column. APB, configuration and reset logic sit at the west end.
+Placement is timing driven.
 
 The first placement spread the control along the strip. Its loops from a cluster's head to
 each tile column and back, and from each request FIFO to each bank arbiter and back, crossed
@@ -538,6 +549,71 @@ the cut and the placer keeps the control's logic outside the guide. The strip ca
 the die keeps exactly 3:2 with the tiles on a 0.432 um grid, so its width moves in steps of
 6.48 um, and the next step (421.20 x 280.80 um) is over the outline goal of 117,400 um2
 with channels of 12.31 to 12.53 um (top-34).
+
+Crossings of the split strip
+----------------------------
+
+The strip can still gain height inside the die. The channel between the rows carries the
+south row's scan pins, the short jogs into the south row's inputs and the north row's outputs
+on their way to the south edge, and the margin below the south row carries the port buffers
+and each tile's jogs to its eighth of the south edge. All of these run mostly upright, on M5
+and M7, so they are narrowed to 7.83 um and 5.94 um on the row grid, and global routing
+finds no overflow in either (run top-54). That moves both rows down and makes the strip
+82.89 um tall, with 4,875 horizontal tracks after placement (M2 1,853, M4 1,727 and M6 1,295,
+as the floorplan script counts them). The bound of 60% is then 2,925 crossings. Narrower
+still, at 6.75 um and 4.32 um, the repair of the tree stage found no room for the hold cells
+of the north edge's input registers and left 2,255 ends short of hold (run top-55).
+
+The count below derives the nets that cross each cut between the tile columns once the map
+is held in two copies and the guide is split at the centre cut. The records, requests and
+responses keep their routed count of top-48, because neither change moves their registers. The
+other buses are counted from the registers that they join:
+
+- map, centre cut: the 192 staged bits reach the east copy, and nothing else of the map
+  crosses;
+- map, cuts 0|1 and 2|3: the staged bits reach both copies at cut 0|1, and each outer column
+  decodes its two tiles' masks from its half's copy, so 128 decoded bits or the 192 map bits
+  cross, whichever side of the cut the placer puts the comparators on (128 are counted);
+- the active beat count (4 bits) reaches the east columns across the centre cut and is
+  counted with the control;
+- control, centre cut: for each cluster and tile on opposite sides, the offer and destination
+  bits one way and the clear bit back (3 x 32), each cluster's end of batch to the other
+  half's tiles (8), for each tile and bank on opposite sides, the request and the grant
+  (2 x 32), each tile's finished batch, a valid and a cluster, to the other half's release
+  counts (4 x 8), and the busy terms (about 8);
+- control at the outer cuts, clock, scan, test and reset: as routed in top-48.
+
+==========  ==========  ================  ================  ==========================
+Cut         Bus         Routed (top-48)   Derived, split    Derived share of 4,875
+==========  ==========  ================  ================  ==========================
+column 0|1  records,    1,059             1,059
+            requests,
+            responses
+            map         331               320
+            control     92                92
+            other       94                94
+            total       1,576             1,565             32.1%
+column 1|2  records,    1,906             1,906
+            requests,
+            responses
+            map         412               192
+            control     366               208
+            other       89                89
+            total       2,773             2,395             49.1%
+column 2|3  records,    1,173             1,173
+            requests,
+            responses
+            map         132               128
+            control     85                85
+            other       61                61
+            total       1,451             1,447             29.7%
+==========  ==========  ================  ================  ==========================
+
+In top-48 the most crowded cut of the sweep (3,207 nets, 72.5%) lay at the guide's east edge,
+where 1,037 control nets joined the guide to the rest of the strip. The derivation cannot
+place the decision logic between the registers, which decides how many nets cross a cut
+inside the guide, so the floorplan check's sweep of every 2 um, after global placement and on
+the routed top, judges the bound.
 
 Pins
 ----
@@ -786,6 +862,10 @@ The rest: mirrors, arbiters, bank ports, tags, tokens, credits, markers,     2,6
 release counts, APB registers and synchronizers
 **Total after synthesis (top-2)**                                            11,097
 ===========================================================================  ======
+
+The second copy of the active map in release 1.2 adds 192 flops to the map's row (1,128).
+Synthesis of that RTL counts 43,419 cells, 12,665 of them registers, against 43,099 cells for
+release 1.1 (runs top-50 and top-48).
 
 The ASAP7 scan-compatible flops have inverted outputs, so most flops also carry an inverter,
 which adds to the cell count beside the registers. The top's sign-off limits set a ceiling of
@@ -1103,6 +1183,12 @@ Changes after the freeze:
   sign-off report of run top-28: its ``equiv`` and ``rtl`` checks found 48 tile inputs that
   differ between the RTL and the routed netlist (``u_tile7/scan_in[0]`` and the rest), since
   layout had made the connection that the RTL lacked; review row C14.
+- ``rfe_cfg_cdc`` holds the active map twice, one copy for each half of the strip, loaded at
+  the same edge, and ``rfe_top`` feeds each half's distribution stages and columns from its
+  own copy. Asked for by the floorplan check's count by bus of the routed top of run top-48:
+  the map crossed the centre cut on 469 nets against its 192 bits, through repeater trees
+  from the one active map to eight distribution stages on both sides of the cut (see
+  Crossings of the split strip).
 
 Mutants
 -------

@@ -2,7 +2,9 @@
 
 module rfe_cfg_cdc
   import rfe_pkg::*;
-(
+#(
+  parameter int MAP_COPIES = 2
+) (
   input  logic pclk,
   input  logic powerup_rst_n,
   input  logic apb_rst_n,
@@ -16,7 +18,7 @@ module rfe_cfg_cdc
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,
-  output logic [MAP_W-1:0] active_map,
+  output logic [MAP_COPIES-1:0][MAP_W-1:0] active_map,
   output logic [3:0] active_beats,
   output logic cfg_ready
 );
@@ -127,12 +129,27 @@ module rfe_cfg_cdc
 
   always_ff @(posedge active_clk) begin
     if (!rst_n) begin
-      active_map <= DEFAULT_MAP;
       active_beats <= DEFAULT_BEATS;
     end else begin
-      active_map <= staged_map;
       active_beats <= staged_beats;
     end
+  end
+
+  // Keep a copy of the active map in each half of the strip
+  // Every copy loads from the staged map at the same edge, so the map crosses the middle
+  // of the strip once, on the staged words, and each reader decodes a copy in its own half.
+  for (genvar h = 0; h < MAP_COPIES; h++) begin : g_copy
+    logic [MAP_W-1:0] map;
+
+    always_ff @(posedge active_clk) begin
+      if (!rst_n) begin
+        map <= DEFAULT_MAP;
+      end else begin
+        map <= staged_map;
+      end
+    end
+
+    assign active_map[h] = map;
   end
 
 endmodule

@@ -46,6 +46,9 @@ module rfe_top
   // Record bits kept, up to the end of batch flag
   localparam int RECORD_BITS = 137;
 
+  // Active map copies, one for each half of the strip
+  localparam int MAP_COPIES = 2;
+
   logic rst_sync_n;
   logic apb_rst_n;
   logic core_rst_pclk_n;
@@ -57,7 +60,7 @@ module rfe_top
   logic [MAP_W-1:0] staged_map;
   logic [3:0] staged_beats;
   logic commit_pending;
-  logic [MAP_W-1:0] active_map;
+  logic [MAP_COPIES-1:0][MAP_W-1:0] active_map;
   logic [3:0] active_beats;
   logic cfg_ready;
   logic idle;
@@ -144,7 +147,9 @@ module rfe_top
     .core_active_beats(active_beats)
   );
 
-  rfe_cfg_cdc u_cfg_cdc (
+  rfe_cfg_cdc #(
+    .MAP_COPIES(MAP_COPIES)
+  ) u_cfg_cdc (
     .pclk(pclk),
     .powerup_rst_n(powerup_rst_n),
     .apb_rst_n(apb_rst_n),
@@ -168,7 +173,7 @@ module rfe_top
       .COLUMN(k)
     ) u_column_cfg (
       .clk(clk),
-      .map(active_map),
+      .map(active_map[k * MAP_COPIES / (TILES / 2)]),
       .beats(active_beats),
       .cfg_mask(tile_cfg_mask[2 * k +: 2]),
       .cfg_beats(tile_cfg_beats[2 * k +: 2])
@@ -213,12 +218,12 @@ module rfe_top
     assign captured_eob[c] = captured_box[16];
   end
 
-  // Test each captured box against the map
+  // Test each captured box against the map copy of the cluster's half
   // The test is left out of the cluster's guide, so that it sits between the cluster's
   // box register, the map and the crossbar control, which it feeds in the same cycle.
   for (genvar c = 0; c < CLUSTERS; c++) begin : g_distribute
     rfe_distribute u_distribute (
-      .map(active_map),
+      .map(active_map[c / (CLUSTERS / MAP_COPIES)]),
       .column_mask(captured_masks[c][7:0]),
       .row_mask(captured_masks[c][15:8]),
       .dest(captured_dest[c])
