@@ -158,6 +158,12 @@ if { "settings" in $checks } {
     } else {
       fail settings "TOP_CHANNEL is '$channel', limit $channel_limit um"
     }
+    set row_channel [setting TOP_ROW_CHANNEL]
+    if { $row_channel ne "" && $row_channel <= $channel_limit } {
+      pass settings "row channel planned at $row_channel um"
+    } else {
+      fail settings "TOP_ROW_CHANNEL is '$row_channel', limit $channel_limit um"
+    }
     set bound [setting TOP_CROSSING_BOUND]
     if { $bound ne "" && $bound <= 0.60 } {
       pass settings "strip crossing bound $bound"

@@ -42,7 +42,11 @@ export CORE_AREA = 0.432 0.54 349.568 232.74
 # Channels near the 12 um limit give the strip above the tiles more height:
 # each micron of channel adds 2.3 um to the strip at 3:2.
 export TOP_CHANNEL = 11.0
-export TOP_SOUTH_MARGIN = 10
+# The channel between the rows and the margin below the south row hold only
+# pins, port buffers and the jogs to the south row's inputs, so they are kept
+# narrow and give their height to the strip.
+export TOP_ROW_CHANNEL = 8.0
+export TOP_SOUTH_MARGIN = 6
 export TOP_CROSSING_BOUND = 0.60
 export TOP_WEST_LOGIC = 24
 export TOP_PORT_BAND = 4
@@ -50,6 +54,8 @@ export TOP_PORT_BAND = 4
 # At 70 um wide its wires overflowed the strip's horizontal layers in global
 # routing (run top-20), so it spreads over 110 um.
 export TOP_CENTER_WIDTH = 110
+# A taller guide left the hold repair of the cluster bands no room (run top-51).
+export TOP_CENTER_HEIGHT = 24
 export TILE_SCAN_CHAINS = 6
 export TOP_SCAN_CHAINS = 14
 export FOOTPRINT_TCL = $(TOP_SCRIPTS)/top_floorplan.tcl
@@ -178,3 +184,4 @@ export PRE_FINAL_REPORT_TCL = $(TOP_SCRIPTS)/top_final_pre.tcl
 
 # Settings of the router itself, which every repairing stage applies
 export LAYOUT_SETTINGS_TCL = $(TOP_ROOT)/tools/layout_settings.tcl
+export HOLD_REPAIR_TCL = $(TOP_ROOT)/tools/hold_repair.tcl

@@ -33,3 +33,10 @@ foreach inst [$block getInsts] {
 }
 puts "Clock gates of $::env(TOP_STRONG_GATE_SINKS) registers or more given the ICGx3 drive: $resized."
 detailed_placement
+
+# Pad only the ends that miss hold
+# The tree's and global routing's repairs otherwise pad ends that already meet
+# the margin, and the routed repair pads the rest again: about 5,000 of the
+# top's 17,456 hold buffers gave more slack than even the routed repair asks
+# for (run top-48, runs/top_buffers.rst).
+source $::env(HOLD_REPAIR_TCL)

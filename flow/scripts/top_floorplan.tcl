@@ -60,6 +60,7 @@ proc gcd { a b } {
 # the row grid, so that the outline is exactly 3:2. The width nearest to four
 # tiles and five channels of the nominal width is taken.
 set channel [expr { round($::env(TOP_CHANNEL) * $dbu) }]
+set row_channel [expr { round($::env(TOP_ROW_CHANNEL) * $dbu) }]
 set south_margin [expr { round($::env(TOP_SOUTH_MARGIN) * $dbu) }]
 set height_step [expr { $grid_y % 2 == 0 ? 3 * $grid_y / 2 : 3 * $grid_y }]
 set width_step [expr { $grid_x * $height_step / [gcd $grid_x $height_step] }]
@@ -75,7 +76,7 @@ for { set k 0 } { $k < 4 } { incr k } {
   lappend column_x [snap [expr { $column_channel + $k * ($tile_width + $column_channel) }] $grid_x]
 }
 set south_y [snap $south_margin $grid_y]
-set north_y [snap [expr { $south_y + $tile_height + $channel }] $grid_y]
+set north_y [snap [expr { $south_y + $tile_height + $row_channel }] $grid_y]
 set strip_y [expr { $north_y + $tile_height }]
 
 # Check the channel widths against the specification's limit of 12 um
@@ -130,13 +131,20 @@ proc top_guides { } {
   # Create the areas
   # The crossbars' control sits in the middle of the free band, halfway between
   # the clusters at the two ends of the strip, so that each decision reaches any
-  # cluster or column in half the strip.
+  # cluster or column in half the strip. The control is split at the centre cut
+  # by what each part serves: a cluster's pending masks, release counts,
+  # distribution and bank arbiter on its cluster's side, a tile's token, credit,
+  # markers and request mirror on its column's side, and one map copy on each
+  # side. Only the bits that pass between a cluster and a tile cross the cut.
   set area(west) [list $core_margin $low $west_edge $column_top]
   set middle [expr { [$die xMax] / 2 }]
   set half_height [expr { ($cluster_low + $column_band_top) / 2 }]
   set center_half [expr { round($::env(TOP_CENTER_WIDTH) * $dbu / 2) }]
-  set area(center) [list [expr { $middle - $center_half }] [expr { $half_height - round(12 * $dbu) }] \
-    [expr { $middle + $center_half }] [expr { $half_height + round(12 * $dbu) }]]
+  set center_half_height [expr { round($::env(TOP_CENTER_HEIGHT) * $dbu / 2) }]
+  set center_low [expr { $half_height - $center_half_height }]
+  set center_high [expr { $half_height + $center_half_height }]
+  set area(center0) [list [expr { $middle - $center_half }] $center_low $middle $center_high]
+  set area(center1) [list $middle $center_low [expr { $middle + $center_half }] $center_high]
   for { set c 0 } { $c < 8 } { incr c } {
     set area(cluster$c) [list [expr { max($c * $slice, $core_margin) }] $cluster_low \
       [expr { min(($c + 1) * $slice, [$die xMax] - $core_margin) }] $cluster_top]
@@ -155,15 +163,20 @@ proc top_guides { } {
 
   # Sort the cells by name
   # Each rule gives a pattern and the area that its index selects: a cluster
-  # (or the bank of that number), a tile (whose column is taken), a column or
-  # the west end. A pattern with one group takes the index from a generate
-  # name. A pattern with two groups matches a packed bus of eight links, and
-  # the index is the bit over the width of one link.
+  # (or the bank of that number), a tile (whose column is taken), a column, the
+  # half of the centre guide that serves a cluster, a tile or a map copy, or the
+  # west end. A pattern with one group takes the index from a generate name. A
+  # pattern with two groups matches a packed bus of eight links, and the index
+  # is the bit over the width of one link.
   set rules {
-    {{^u_record_xbar\.u_control\.} center}
-    {{^u_fetch_xbar\.u_arbiter\.} center}
-    {{^u_cfg_cdc\.active_} center}
-    {{^g_distribute\[[0-9]+\]\.} center}
+    {{^u_record_xbar\.u_control\.(?:u_release\.)?g_cluster\[([0-9]+)\]\.} cluster_half}
+    {{^u_record_xbar\.u_control\.(?:u_release\.)?g_tile\[([0-9]+)\]\.} tile_half}
+    {{^(u_record_xbar\.u_control\.(?:token|turn))\[([0-9]+)\]} tile_half}
+    {{^u_fetch_xbar\.u_arbiter\.g_queue\[([0-9]+)\]\.} tile_half}
+    {{^(u_fetch_xbar\.u_arbiter\.head_request)\[([0-9]+)\]} tile_half}
+    {{^u_fetch_xbar\.u_arbiter\.g_bank\[([0-9]+)\]\.} cluster_half}
+    {{^u_cfg_cdc\.g_copy\[([0-9]+)\]\.} half}
+    {{^g_distribute\[([0-9]+)\]\.} cluster_half}
     {{^g_cluster\[([0-9]+)\]\.} cluster}
     {{^g_column\[([0-9]+)\]\.} column}
     {{^u_fetch_xbar\.g_bank\[([0-9]+)\]\.} cluster}
@@ -204,6 +217,7 @@ proc top_guides { } {
 
   # Add each matched cell to its area's group
   set counts [dict create]
+  set copies [dict create]
   foreach match $matches {
     lassign $match inst kind bus index
     if { $bus != "" } {
@@ -214,13 +228,25 @@ proc top_guides { } {
       tile { set target column[expr { $index / 2 }] }
       column { set target column$index }
       west { set target west }
-      center { set target center }
+      cluster_half { set target center[expr { $index / 4 }] }
+      tile_half { set target center[expr { $index / 4 }] }
+      half {
+        set target center$index
+        dict incr copies $index
+      }
     }
     $group($target) addInst $inst
     dict incr counts $target
   }
   foreach name [lsort [dict keys $counts]] {
     puts [format "Guide %-9s %6d cells" $name [dict get $counts $name]]
+  }
+
+  # Stop if synthesis merged the map copies
+  foreach index {0 1} {
+    if { ![dict exists $copies $index] } {
+      utl::error FLW 936 "Map copy $index has no register, so its half of the strip would read the other's."
+    }
   }
 }
 

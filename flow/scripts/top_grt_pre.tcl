@@ -9,3 +9,6 @@ set_global_routing_layer_adjustment M4-M7 0.05
 
 # Apply the router's own settings
 source $::env(LAYOUT_SETTINGS_TCL)
+
+# Pad only the ends that miss hold
+source $::env(HOLD_REPAIR_TCL)
