@@ -720,3 +720,63 @@ uncertainties; before the clock tree, clocks are ideal and hold is only indicati
      - not run
      - mutants 30 of 30 and 19 of 20; coverage 812 of 812 lines, 335 of 335 branches
      - `top_bench.rst <top_bench.rst>`_
+   * - top-50
+     - rfe_top
+     - map copies, split guide, channels of 7.83 and 5.94 um; placed, global routing, then routed in the same configuration (four threads)
+     - +10.1 after the global-route repair
+     - 0 after repair
+     - repaired at global routing
+     - 114
+     - not run
+     - 76,512 placed logic cells; crossings placed 55.7% and 59.0%, routed 55.9% and 60.9%
+     - `top_route.rst <top_route.rst>`_
+   * - top-51
+     - rfe_top
+     - top-50 with a guide 30 um tall; stopped after global routing
+     - not recorded
+     - not recorded
+     - global-route repair found no room for hold cells
+     - 102
+     - not run
+     - crossings placed 55.2% and 59.5%
+     - `top_route.rst <top_route.rst>`_
+   * - top-52
+     - rfe_top
+     - top-50 with a guide 130 um wide; stopped after global routing
+     - not recorded
+     - not recorded
+     - global-route repair found no room for hold cells
+     - 91
+     - not run
+     - crossings placed 55.7% and 59.1%
+     - `top_route.rst <top_route.rst>`_
+   * - top-53
+     - rfe_top
+     - top-50 with the guide cut in eight slots by index; stopped after global routing
+     - not recorded
+     - not recorded
+     - not recorded
+     - 66
+     - not run
+     - crossings placed 55.5% and 63.2%
+     - `top_route.rst <top_route.rst>`_
+   * - top-54
+     - rfe_top
+     - top-50, and the tree and global-route repairs pad only ends that miss hold; routed
+     - +8.9 (the routed repair's own figure)
+     - 0
+     - repaired
+     - 104
+     - 0 router violations
+     - 74,650 placed logic cells, 14,472 hold buffers; crossings routed 56.4% and 60.6%
+     - `top_route.rst <top_route.rst>`_
+   * - top-55
+     - rfe_top
+     - top-54 with channels of 6.75 and 4.32 um; stopped at the clock tree stage
+     - not recorded
+     - not recorded
+     - 2,255 ends short after the tree stage's repair, no room for hold cells
+     - not run
+     - not run
+     - crossings placed 54.8% and 58.2%
+     - `top_route.rst <top_route.rst>`_
