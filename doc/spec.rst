@@ -615,6 +615,15 @@ place the decision logic between the registers, which decides how many nets cros
 inside the guide, so the floorplan check's sweep of every 2 um, after global placement and on
 the routed top, judges the bound.
 
+The routed top of run top-54 has 1,582, 2,747 and 1,348 crossings at the three column cuts
+(32.5%, 56.4% and 27.7% of 4,867 tracks), and 2,948 at the most crowded cut of the sweep
+(60.6%, at x = 184.3 um), 28 nets over the bound. The map crosses the centre cut on 196 nets,
+as derived, but the control on 539, because the placer stands much of the decision logic
+between a pending mask and a token on the far side of the cut from one of them. The sweep's
+peak lies in the west half of the guide, where the west copy of the map fans out to four
+distribution stages and to the masks of columns 0 and 1 (561 nets of the map cross there).
+The bound is therefore still missed, by 0.6 of a point, and the miss stays listed.
+
 Pins
 ----
 
