@@ -11,6 +11,7 @@ include scripts/flat_timing.mk
 include scripts/top_buffers.mk
 include scripts/power.mk
 include scripts/bench_probes.mk
+include scripts/handoff_sdc.mk
 -include model/model.mk
 
 SIGNOFF ?= signoff
@@ -33,7 +34,10 @@ help:
 	@echo "                     (SIGNOFF_ALL_RELEASE=1: release runs; SIGNOFF_ALL_RECORD=1: figures to runs/signoff.csv)"
 	@echo "make handoff         GDS, netlist, SPEF, SDC, LEF and Liberty of both levels in build/handoff"
 	@echo "make handoff-views   the same views gathered from the builds as they stand, building nothing"
+	@echo "                     (both need HANDOFF_TILE_RUN=tile-N HANDOFF_TOP_RUN=top-N, the runs that the SDC files name)"
+	@echo "make handoff-sdc     the SDC of each level, mode and corner with its port delays resolved, into build/handoff"
 	@echo "make handoff-check   the views read back: pins against the netlists, the top timed from the tile's views"
+	@echo "make handoff-sdc-check  each resolved SDC timed from the hand-off folder alone, against sign-off's slack"
 	@echo "make top-abstract    top: LEF and a Liberty view for each corner, for chip integration"
 	@echo "make ir-maps         drop maps of each rail at both levels and the drop at each placement"
 
@@ -71,10 +75,12 @@ HANDOFF_TOP_SIGNOFF ?= build/signoff/rfe_top
 handoff: tile-final tile-abstract top-final top-abstract
 	$(MAKE) --no-print-directory handoff-views
 
-# Gather the views of the builds as they stand
+# Gather the views of the builds as they stand, and resolve their SDC
 # This target builds nothing, so a finished build can be handed off without
 # its layout stages being judged again.
 handoff-views:
+	@test -n "$(HANDOFF_TILE_RUN)" -a -n "$(HANDOFF_TOP_RUN)" \
+	  || { echo "FAIL handoff-views: name the layout runs, e.g. HANDOFF_TILE_RUN=tile-15 HANDOFF_TOP_RUN=top-48"; exit 1; }
 	python3 scripts/handoff_views.py --level rfe_tile --out $(HANDOFF)/rfe_tile \
 	  --gds $(TILE_RESULTS)/6_final.gds --netlist $(TILE_RESULTS)/6_final.v --lef $(TILE_ABSTRACT)/rfe_tile.lef \
 	  --lib $(foreach corner,slow typical fast,$(corner)=$(TILE_ABSTRACT)/rfe_tile_$(corner).lib) \
@@ -85,6 +91,7 @@ handoff-views:
 	  --lib $(foreach corner,slow typical fast,$(corner)=$(TOP_VIEW_DIR)/rfe_top_$(corner).lib) \
 	  --sdc func=constraints/rfe_top_func.sdc shift=constraints/rfe_top_shift.sdc \
 	  --def $(TOP_DEF)/6_final.def --signoff $(HANDOFF_TOP_SIGNOFF) --flow-spef $(TOP_RESULTS)/6_final.spef
+	$(MAKE) --no-print-directory handoff-sdc
 
 # Read the hand-off views back
 # The check reads only the gathered files and flat timing's reports, so it

@@ -36,24 +36,62 @@ def named(entries, what):
     return pairs
 
 
+def add_resolved(level, out, entries, head, dirty):
+    """Record hand-off SDC files written into the folder after the views were gathered."""
+    manifest = out / "MANIFEST.tsv"
+    if not manifest.is_file():
+        print(f"handoff: FAIL, {level}: {manifest} is missing, so the views were never gathered")
+        return 1
+    files = named(entries, "--resolved-sdc")
+    missing = [str(out / name) for name, _ in files if not (out / name).is_file()]
+    if missing:
+        for path in missing:
+            print(f"handoff: FAIL, {level}: {path} is missing")
+        return 1
+
+    # Replace the rows of an earlier generation, keep every other line
+    names = {name for name, _ in files}
+    lines = manifest.read_text().splitlines()
+    kept = [line for line in lines if line.split("\t", 1)[0] not in names]
+    for name, source in files:
+        path = out / name
+        written = datetime.datetime.fromtimestamp(path.stat().st_mtime, datetime.timezone.utc)
+        kind = "SDC, " + name[len(level) + 1:-len(".sdc")].replace("_", " mode, ", 1) + " corner, port delays resolved"
+        kept.append("\t".join([name, sha256(path), str(path.stat().st_size), kind,
+                                f"scripts/handoff_sdc.tcl from {source}",
+                                written.strftime("%Y-%m-%dT%H:%M:%SZ"), head, head, dirty]))
+        print(f"handoff: {level}: {name} recorded")
+    manifest.write_text("\n".join(kept) + "\n")
+    print(f"handoff: {level}: {len(files)} resolved SDC files recorded in {manifest}, commit {head[:12]}, working tree {dirty}")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True, help="design name, which names the files")
     parser.add_argument("--out", required=True, help="folder of this level's views")
-    parser.add_argument("--gds", required=True)
-    parser.add_argument("--netlist", required=True)
-    parser.add_argument("--lef", required=True)
-    parser.add_argument("--lib", nargs="+", required=True, help="CORNER=PATH")
-    parser.add_argument("--sdc", nargs="+", required=True, help="MODE=PATH")
-    parser.add_argument("--def", dest="def_file", required=True, help="the DEF that sign-off reads")
-    parser.add_argument("--signoff", required=True, help="sign-off's run folder of this level")
-    parser.add_argument("--flow-spef", required=True, help="the flow's parasitics, used without a matching run")
+    parser.add_argument("--resolved-sdc", nargs="+", help="NAME=COMMITTED_SDC: record generated SDC files of the folder")
+    parser.add_argument("--gds")
+    parser.add_argument("--netlist")
+    parser.add_argument("--lef")
+    parser.add_argument("--lib", nargs="+", help="CORNER=PATH")
+    parser.add_argument("--sdc", nargs="+", help="MODE=PATH")
+    parser.add_argument("--def", dest="def_file", help="the DEF that sign-off reads")
+    parser.add_argument("--signoff", help="sign-off's run folder of this level")
+    parser.add_argument("--flow-spef", help="the flow's parasitics, used without a matching run")
     args = parser.parse_args()
 
     level = args.level
     out = Path(args.out)
     head = git("rev-parse", "HEAD")
     dirty = "dirty" if git("status", "--porcelain", "--untracked-files=no") else "clean"
+    if args.resolved_sdc:
+        return add_resolved(level, out, args.resolved_sdc, head, dirty)
+    absent = [option for option in ("gds", "netlist", "lef", "lib", "sdc", "def_file", "signoff", "flow_spef")
+              if getattr(args, option) is None]
+    if absent:
+        parser.error("gathering the views needs " + ", ".join("--" + name.replace("_file", "").replace("_", "-")
+                                                                for name in absent))
 
     # List what goes into the folder
     views = [(f"{level}.gds", Path(args.gds), "GDS"),
