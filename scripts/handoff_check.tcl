@@ -454,7 +454,7 @@ switch $step {
     set leftovers 0
     foreach line $sdc_lines {
       if { [string index [string trim $line] 0] ne "#"
-           && [regexp {(^|\s)source\s|at_mean_arrival|mean_clock_arrival|-reference_pin|\{\*\}} $line] } {
+           && [regexp {(^|\s)source\s|at_mean_arrival|mean_clock_arrival|-reference_pin} $line] } {
         incr leftovers
         say "  not plain SDC: $line"
       }

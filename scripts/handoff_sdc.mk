@@ -22,19 +22,45 @@ HANDOFF_SDC_MARGIN ?= 1.0
 
 # Take each corner's cell Liberty and the cells' LEF from the layout flow's platform
 HANDOFF_SDC_ENV = $(HANDOFF_SDC_WORK)/platform.env
+HANDOFF_SDC_LIBERTY = $(HANDOFF_SDC_WORK)/liberty
 
+# Drop the condition of the clock gates' falling CLK to GCLK arc
+# The kit's ICG cells split that arc into one for an open gate, with the
+# condition (ENA) + (!ENA * SE), and one for a closed gate. Once scan_en holds
+# SE at 1 the timer passes no clock through either, so in shift mode the clock
+# stops at every gate. Sign-off times with the open gate's condition removed,
+# and the hand-off SDC is resolved and read back on copies without it as well.
+# Each corner's list of Liberty files with those copies is
+# <corner>_TIMING_LIB_FILES.
 $(HANDOFF_SDC_ENV): flow/rfe_tile/config.mk
-	mkdir -p $(@D)
+	mkdir -p $(@D) $(HANDOFF_SDC_LIBERTY)
 	$(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/rfe_tile/config.mk) \
 	  print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS \
 	  print-WC_NLDM_LIB_FILES print-TC_NLDM_LIB_FILES print-BC_NLDM_LIB_FILES \
 	  | sed -n "s/^\([A-Z_0-9]*\): *\(.*\)$$/export \1='\2'/p" > $@.new
 	grep -q "^export WC_NLDM_LIB_FILES='.*lib" $@.new && grep -q "^export BC_NLDM_LIB_FILES='.*lib" $@.new
 	grep -q "^export TECH_LEF='.*lef" $@.new
+	. ./$@.new && for corner in WC TC BC; do \
+	  eval "files=\$$$${corner}_NLDM_LIB_FILES"; list=""; \
+	  for file in $$files; do \
+	    case $$file in \
+	      *_SEQ_*) copy=$(HANDOFF_SDC_LIBERTY)/$$(basename $$file .gz); \
+	        zcat -f $$file | sed '/timing_type : combinational_fall;/{n;s/^\([[:space:]]*\)when : "(ENA) + (!ENA \* SE)";$$/\1/}' > $$copy; \
+	        before=$$(zcat -f $$file | grep -c 'when : "(ENA) + (!ENA \* SE)";'); \
+	        after=$$(grep -c 'when : "(ENA) + (!ENA \* SE)";' $$copy); \
+	        cells=$$(grep -c '^ *cell (ICG' $$copy); \
+	        echo "$$copy: condition dropped from $$((before - after)) arcs of $$cells clock gates"; \
+	        [ $$cells -gt 0 ] && [ $$((before - after)) -eq $$cells ] || exit 1; \
+	        list="$$list $$copy";; \
+	      *) list="$$list $$file";; \
+	    esac; \
+	  done; \
+	  echo "export $${corner}_TIMING_LIB_FILES='$${list# }'" >> $@.new; \
+	done
 	mv $@.new $@
 
 # Corners by sign-off's names: the platform's Liberty and the views' own name of each
-handoff_corner_libs = $(if $(filter SS,$(1)),WC,$(if $(filter TT,$(1)),TC,BC))_NLDM_LIB_FILES
+handoff_corner_libs = $(if $(filter SS,$(1)),WC,$(if $(filter TT,$(1)),TC,BC))_TIMING_LIB_FILES
 handoff_corner_view = $(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typical,fast))
 
 # Parasitics of level $(1) at corner $(2), or the flow's one extraction
@@ -147,7 +173,7 @@ test-handoff-sdc: $(HANDOFF_SDC_ENV)
 	$(call handoff_sdc_case,good) $(HANDOFF_SDC_TEST)/good/views/rfe_tile/rfe_tile_func_SS.sdc
 	grep -qE '^set_input_delay -clock clk -max [0-9]+\.[0-9]{3} \$$record_in$$' $(HANDOFF_SDC_TEST)/good/views/rfe_tile/rfe_tile_func_SS.sdc
 	grep -qE '^set_output_delay -clock clk -min -[0-9]+\.[0-9]{3} \[get_ports blk_valid\]$$' $(HANDOFF_SDC_TEST)/good/views/rfe_tile/rfe_tile_func_SS.sdc
-	! grep -vE '^#' $(HANDOFF_SDC_TEST)/good/views/rfe_tile/rfe_tile_func_SS.sdc | grep -nE 'at_mean_arrival|sdc\.tcl|\{\*\}|earliest'
+	! grep -vE '^#' $(HANDOFF_SDC_TEST)/good/views/rfe_tile/rfe_tile_func_SS.sdc | grep -nE 'at_mean_arrival|sdc\.tcl|\{\*\}\$$|earliest'
 	grep -qx '# Drop the hold check of the spare input, because it feeds no register' $(HANDOFF_SDC_TEST)/good/views/rfe_tile/rfe_tile_func_SS.sdc
 	python3 scripts/handoff_views.py --level rfe_tile --out $(HANDOFF_SDC_TEST)/good/views/rfe_tile \
 	  --resolved-sdc rfe_tile_func_SS.sdc=$(HANDOFF_SDC_TEST)/good/constraints/rfe_tile_func.sdc

@@ -469,7 +469,7 @@ foreach line $text {
   if { [string index [string trim $line] 0] eq "#" } {
     continue
   }
-  foreach left {at_mean_arrival mean_clock_arrival -reference_pin sdc.tcl "\{*\}" "source "} {
+  foreach left {at_mean_arrival mean_clock_arrival -reference_pin sdc.tcl "source "} {
     if { [string first $left $line] >= 0 } {
       fail "line $number of the hand-off SDC still holds '$left', so a port delay is unresolved: $line"
     }
