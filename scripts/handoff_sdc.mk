@@ -172,8 +172,8 @@ test-handoff-sdc: $(HANDOFF_SDC_ENV)
 	$(call handoff_sdc_layout,good,tests/cases/handoff_sdc_good.sdc)
 	$(call handoff_sdc_case,good) $(HANDOFF_SDC_TEST)/good/views/rfe_tile/rfe_tile_func_SS.sdc
 	grep -qE '^set_input_delay -clock clk -max [0-9]+\.[0-9]{3} \$$record_in$$' $(HANDOFF_SDC_TEST)/good/views/rfe_tile/rfe_tile_func_SS.sdc
-	grep -qE '^set_output_delay -clock clk -min -[0-9]+\.[0-9]{3} \[get_ports blk_valid\]$$' $(HANDOFF_SDC_TEST)/good/views/rfe_tile/rfe_tile_func_SS.sdc
-	! grep -vE '^#' $(HANDOFF_SDC_TEST)/good/views/rfe_tile/rfe_tile_func_SS.sdc | grep -nE 'at_mean_arrival|sdc\.tcl|\{\*\}\$$|earliest'
+	grep -qE '^set_output_delay -clock clk -min -[0-9]+\.[0-9]{3} \$$link_out$$' $(HANDOFF_SDC_TEST)/good/views/rfe_tile/rfe_tile_func_SS.sdc
+	! grep -vE '^#' $(HANDOFF_SDC_TEST)/good/views/rfe_tile/rfe_tile_func_SS.sdc | grep -nE 'at_mean_arrival|sdc\.tcl|outside|earliest'
 	grep -qx '# Drop the hold check of the spare input, because it feeds no register' $(HANDOFF_SDC_TEST)/good/views/rfe_tile/rfe_tile_func_SS.sdc
 	python3 scripts/handoff_views.py --level rfe_tile --out $(HANDOFF_SDC_TEST)/good/views/rfe_tile \
 	  --resolved-sdc rfe_tile_func_SS.sdc=$(HANDOFF_SDC_TEST)/good/constraints/rfe_tile_func.sdc
@@ -182,7 +182,7 @@ test-handoff-sdc: $(HANDOFF_SDC_ENV)
 	$(call handoff_sdc_case,good) HANDOFF_TILE_SIGNOFF=tests/cases/handoff_sdc_report $(HANDOFF_SDC_TEST)/good/check/rfe_tile_func_SS.rpt
 	@echo "Case no_reason: an exception under a heading alone"
 	$(call handoff_sdc_layout,no_reason,tests/cases/handoff_sdc_no_reason.sdc)
-	$(call handoff_sdc_expect_failure,no_reason,$(HANDOFF_SDC_TEST)/no_reason/views/rfe_tile/rfe_tile_func_SS.sdc,^FAIL handoff-sdc: .*:33: set_false_path has no written reason)
+	$(call handoff_sdc_expect_failure,no_reason,$(HANDOFF_SDC_TEST)/no_reason/views/rfe_tile/rfe_tile_func_SS.sdc,^FAIL handoff-sdc: .*:36: set_false_path has no written reason)
 	@echo "Case open_port: the block output has no delay"
 	$(call handoff_sdc_layout,open_port,tests/cases/handoff_sdc_open_port.sdc)
 	$(call handoff_sdc_expect_failure,open_port,$(HANDOFF_SDC_TEST)/open_port/views/rfe_tile/rfe_tile_func_SS.sdc,^FAIL handoff-sdc: output blk_valid has no -max delay)

@@ -272,14 +272,18 @@ foreach item $items {
   }
 
   # Plan each delay that counts from an arrival of at_mean_arrival
-  set arrival_words [lsearch -all -regexp $words {^\{\*\}\$}]
+  set arrival_words {}
+  foreach at [lsearch -all -regexp $words {^\{\*\}\$\w+$}] {
+    if { [dict exists $arrival_variables [string range [lindex $words $at] 4 end]] } {
+      lappend arrival_words $at
+    }
+  }
   if { [llength $arrival_words] == 0 } {
     lappend plan [list command $text]
     continue
   }
   set variable [string range [lindex $words [lindex $arrival_words 0]] 4 end]
-  if { $name ni {set_input_delay set_output_delay} || [llength $arrival_words] > 1
-       || ![dict exists $arrival_variables $variable] } {
+  if { $name ni {set_input_delay set_output_delay} || [llength $arrival_words] > 1 } {
     fail "$committed:$line: {*}\$$variable is used outside a port delay of at_mean_arrival's clock"
     continue
   }

@@ -26,8 +26,11 @@ set_input_delay {*}$outside -max 150 $record_in
 set_input_delay {*}$outside -min $earliest $record_in
 
 # Block link
-set_output_delay {*}$outside -max 150 [get_ports blk_valid]
-set_output_delay {*}$outside -min 0 [get_ports blk_valid]
+set block_out [get_ports blk_valid]
+set link_out {}
+lappend link_out {*}$block_out
+set_output_delay {*}$outside -max 150 $link_out
+set_output_delay {*}$outside -min 0 $link_out
 
 # Spare input
 # Drop the hold check of the spare input, because it feeds no register
