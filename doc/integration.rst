@@ -28,16 +28,58 @@ Liberty     each level at the slow, typical and fast corners, written from the r
 Netlist     Verilog of each level after routing, with the scan chains stitched
 SPEF        sign-off's extraction of each level at the SS, TT and FF corners; one set of RC
             rules serves all three, so the three files of a level are equal
-SDC         the constraints of each level for the ``func`` and ``shift`` modes
+SDC         the constraints of each level for the ``func`` and ``shift`` modes, as the flow and
+            sign-off read them. They take the port delays from sign-off's
+            ``/opt/signoff/sdc.tcl``, so they read only where that file is installed
+Resolved    the same constraints for each level, mode and corner, with every port delay
+SDC         written as a number from the routed tree; they source nothing
 IR maps     static drop of each rail at peak-load power, at both levels
 ==========  ===================================================================================
 
 ``make handoff`` builds the GDS, netlist, SPEF, SDC, LEF and Liberty views of both levels into
-``build/handoff/rfe_tile`` and ``build/handoff/rfe_top``, each with a ``MANIFEST.tsv`` that
-gives every file's SHA-256, size, source and commit. The IR maps are committed as
-``runs/img/ir_rfe_*_top48.png``. The top's LEF and Liberty views of this release were written from run
-top-48 (``make top-abstract``). Because the LEF blocks every layer over the die, route
-nothing of your own across the block.
+``build/handoff/rfe_tile`` and ``build/handoff/rfe_top``, resolves the SDC of each mode and
+corner there, and gives each folder a ``MANIFEST.tsv`` with every file's SHA-256, size, source
+and commit. The IR maps are committed as ``runs/img/ir_rfe_*_top48.png``. The top's LEF and
+Liberty views of this release were written from run top-48 (``make top-abstract``). Because the
+LEF blocks every layer over the die, route nothing of your own across the block.
+
+Resolved SDC
+------------
+
+Use the resolved SDC files to time a level from its netlist and SPEF in your own tools. Each
+file holds the clocks, uncertainties, derates, case analysis, drivers, loads and exceptions of
+the committed constraints with their written reasons, and propagates the clocks. The committed
+constraints count every port delay from the mean clock arrival at the level's registers, which
+``at_mean_arrival`` in sign-off's Tcl file finds on the routed tree as a register clocked at
+the mean. In the resolved files each input's ``-max`` is its budget plus that register's late
+arrival, and its ``-min`` the budget plus the early one, while each output's delays are the
+budget less the same arrivals. The header of each file names the committed SDC, the run and
+the commits it was resolved on.
+
+========================================================  ========  ======  ==============
+Files                                                     Level     Mode    Corners
+========================================================  ========  ======  ==============
+``rfe_tile_func_SS.sdc``, ``_TT.sdc``, ``_FF.sdc``        rfe_tile  func    SS, TT, FF
+``rfe_tile_shift_SS.sdc``, ``_TT.sdc``, ``_FF.sdc``       rfe_tile  shift   SS, TT, FF
+``rfe_top_func_SS.sdc``, ``_TT.sdc``, ``_FF.sdc``         rfe_top   func    SS, TT, FF
+``rfe_top_shift_SS.sdc``, ``_TT.sdc``, ``_FF.sdc``        rfe_top   shift   SS, TT, FF
+========================================================  ========  ======  ==============
+
+The files of release 1.1 were resolved on the routed tile of run tile-15 and the routed top of
+run top-48, the layout of commit e06341f, from the views gathered at commit 46e7018, by ``make
+handoff-sdc`` at commit 3503535. They hold for that layout only, so generate them again
+(``make handoff HANDOFF_TILE_RUN=tile-N HANDOFF_TOP_RUN=top-N``) after any new layout run. Time
+SS with the kit's slow Liberty, TT with the typical and FF with the fast, and the top with the
+tile's Liberty view of the same corner. Read back in OpenSTA from the hand-off folder alone,
+every file gives sign-off's worst setup and hold slack of its run, mode and corner within
+0.001 ps (``runs/handoff_sdc.rst``).
+
+Time the ``shift`` mode with Liberty whose clock gates have no condition on the falling ``CLK``
+to ``GCLK`` arc of the open gate, ``(ENA) + (!ENA * SE)``. With the kit's ICG cells as they
+are, the timer passes no clock through a gate once ``scan_en`` holds ``SE`` at 1, and in the
+tile 5,748 of 5,818 register clock pins then have no clock. Sign-off times with that condition
+removed, and ``make handoff-sdc`` writes such copies of the kit's sequential Liberty to
+``build/handoff_sdc/liberty``.
 
 Pins
 ====

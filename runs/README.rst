@@ -780,3 +780,6 @@ uncertainties; before the clock tree, clocks are ideal and hold is only indicati
      - not run
      - crossings placed 54.8% and 58.2%
      - `top_route.rst <top_route.rst>`_
+
+The hand-off SDC of release 1.1, with every port delay resolved on tile-15 and top-48 and read
+back against their sign-off figures, is recorded in `handoff_sdc.rst <handoff_sdc.rst>`_.

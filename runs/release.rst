@@ -178,6 +178,11 @@ timing's mean arrival still stands 5.7 ps before the top's own (6.0 ps in releas
 that offset alone did not decide it; which change of the top's closure brought the two
 within the margin was not traced. The item is no longer listed in ``signoff/pending``.
 
+The SDC files of both levels with every port delay resolved at each corner were added to
+these views later, from the same netlists and parasitics; see ``handoff_sdc.rst``. The views'
+setup of 7.8 ps above against sign-off's 8.8 ps comes from the committed SDC read in plain
+OpenSTA, where ``at_mean_arrival`` counts the tiles' clock pins into the mean (see there).
+
 Drop maps
 ---------
 
