@@ -17,7 +17,7 @@ include scripts/handoff_sdc.mk
 SIGNOFF ?= signoff
 SIGNOFF_OUT ?= build/signoff_ci
 
-.PHONY: help test early early-tile early-top ci signoff signoff-dry handoff handoff-views handoff-check
+.PHONY: help test early early-tile early-top ci signoff signoff-dry handoff handoff-runs-named handoff-views handoff-check
 
 help:
 	@echo "make test            bench of the top on the RTL, as sign-off runs it (lock, design, bench, mutants)"
@@ -72,15 +72,18 @@ HANDOFF ?= build/handoff
 HANDOFF_TILE_SIGNOFF ?= build/signoff/rfe_tile
 HANDOFF_TOP_SIGNOFF ?= build/signoff/rfe_top
 
-handoff: tile-final tile-abstract top-final top-abstract
+handoff: handoff-runs-named tile-final tile-abstract top-final top-abstract
 	$(MAKE) --no-print-directory handoff-views
+
+# Refuse a hand-off without the layout runs that its SDC files name
+handoff-runs-named:
+	@test -n "$(HANDOFF_TILE_RUN)" -a -n "$(HANDOFF_TOP_RUN)" \
+	  || { echo "FAIL handoff: name the layout runs, e.g. HANDOFF_TILE_RUN=tile-15 HANDOFF_TOP_RUN=top-48"; exit 1; }
 
 # Gather the views of the builds as they stand, and resolve their SDC
 # This target builds nothing, so a finished build can be handed off without
 # its layout stages being judged again.
-handoff-views:
-	@test -n "$(HANDOFF_TILE_RUN)" -a -n "$(HANDOFF_TOP_RUN)" \
-	  || { echo "FAIL handoff-views: name the layout runs, e.g. HANDOFF_TILE_RUN=tile-15 HANDOFF_TOP_RUN=top-48"; exit 1; }
+handoff-views: handoff-runs-named
 	python3 scripts/handoff_views.py --level rfe_tile --out $(HANDOFF)/rfe_tile \
 	  --gds $(TILE_RESULTS)/6_final.gds --netlist $(TILE_RESULTS)/6_final.v --lef $(TILE_ABSTRACT)/rfe_tile.lef \
 	  --lib $(foreach corner,slow typical fast,$(corner)=$(TILE_ABSTRACT)/rfe_tile_$(corner).lib) \
