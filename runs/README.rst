@@ -4,6 +4,8 @@ Runs
 Each row is one run that decided something. The records beside this file give the paths,
 the cause and the fix. Slack is at the slow corner with 5% derates and the specification's
 uncertainties; before the clock tree, clocks are ideal and hold is only indicative.
+The hand-off SDC of release 1.1, with every port delay resolved on tile-15 and top-48 and read
+back against their sign-off figures, is recorded in `handoff_sdc.rst <handoff_sdc.rst>`_.
 
 .. list-table::
    :header-rows: 1
@@ -780,6 +782,3 @@ uncertainties; before the clock tree, clocks are ideal and hold is only indicati
      - not run
      - crossings placed 54.8% and 58.2%
      - `top_route.rst <top_route.rst>`_
-
-The hand-off SDC of release 1.1, with every port delay resolved on tile-15 and top-48 and read
-back against their sign-off figures, is recorded in `handoff_sdc.rst <handoff_sdc.rst>`_.
