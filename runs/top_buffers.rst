@@ -267,3 +267,61 @@ What was not traced
   which the repairs padded them.
 - Top-47r is a rebuild, judged by its DEF's counts, not compared with top-47's DEF, which was
   not kept, and its sign-off ran the parasitics group only.
+
+Release 1.2: the tree and global-route repairs pad only ends that miss
+--------------------------------------------------------------------
+
+The first cause above is cut in release 1.2: the top's tree and global-route stages read the
+same hold repair setting as the tile's, so they add no hold cell at an end that already meets
+the hold margin, and the routed repair pads what remains. The release's top (run top-56, the
+layout of commit 4d88df2, with the split strip of top-50 to top-54) was classified the same way
+(``make top-buffer-classes BUFFER_RUN=top-56`` on that run's build and sign-off outputs, with
+top-48's classes as the base, 64 s):
+
+=================  =======  =======  =======  ================  ================
+Class              top-48   top-56   Change   Skew FF, top-48   Skew FF, top-56
+=================  =======  =======  =======  ================  ================
+record inputs      10,375   8,790    -1,585   44.1 ps           35.4 ps
+response inputs    1,907    2,727    +820     59.5 ps           41.8 ps
+ready inputs       0        1        +1                         50.7 ps
+top to tile        0        3        +3                         48.4 ps
+tile to top        429      1        -428     41.7 ps           16.9 ps
+tile to outputs    1,083    0        -1,083   45.5 ps
+inside the top     978      770      -208     20.0 ps           18.2 ps
+scan               2,678    2,060    -618     17.9 ps           21.6 ps
+configuration      6        120      +114     43.9 ps           37.7 ps
+**total**          17,456   14,472   -2,984
+=================  =======  =======  =======  ================  ================
+
+Of top-56's hold cells, 3,325 pad their chains beyond the routed repair's own margins, against
+about 4,990 in top-48. The tree stage now inserts 9,304 of them, global routing 352 and the
+routed repair 4,816. The response inputs gained 820 cells at the tree stage, where the tree's
+repair now pads every response end that misses; in top-48 that stage took its pads back on
+419 response ends and left them to the routed repair. The whole tree of the top arrives about
+60 ps earlier at the fast corner than in top-48 (the reference register's early arrival is
+252.9 ps against 312.2 ps), since the rows stand lower and the tiles' clock pins are balanced
+to a shorter latency; the skew of each class shrinks with it.
+
+=============================  =======  =======
+Repair, port and delay cells   top-48   top-56
+=============================  =======  =======
+placement: long wire           4,269    3,967
+tree stage: inverter pairs     4,266    3,861
+ports                          3,232    3,218
+placement: fanout              3,126    2,867
+placement: slew and load       1,159    1,789
+rebuilt logic                  759      280
+routed setup                   429      1
+others                         345      270
+**total**                      17,585   16,253
+=============================  =======  =======
+
+With the top's 74,650 placed logic cells (78,355 in top-48) and eight tiles of 26,995, the whole
+die places 290,610 instances, against 294,315 in release 1.1 and the requirements' estimate of
+about 225,000. The estimate counts 17,000 cells at the top, where the top's own registers
+(12,665 after synthesis) already need more, and the specification corrects the top's planned
+size to the synthesized 43,000. The remaining hold cells are the second to fourth causes above:
+the flat timing margins of the routed repair on the record and other inputs (24 and 12 ps), the
+routed repair's 10 ps margin, and the need at zero margin of the link and response registers.
+Neither was cut in release 1.2; both change the port registers' clocks or the margins against
+flat timing, which the release would have to prove again at every corner.
