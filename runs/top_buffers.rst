@@ -299,8 +299,8 @@ routed repair 4,816. The response inputs gained 820 cells at the tree stage, whe
 repair now pads every response end that misses; in top-48 that stage took its pads back on
 419 response ends and left them to the routed repair. The whole tree of the top arrives about
 60 ps earlier at the fast corner than in top-48 (the reference register's early arrival is
-252.9 ps against 312.2 ps), since the rows stand lower and the tiles' clock pins are balanced
-to a shorter latency; the skew of each class shrinks with it.
+252.9 ps against 312.2 ps), and the skew of most classes is smaller with it. Why the tree
+is shorter was not traced.
 
 =============================  =======  =======
 Repair, port and delay cells   top-48   top-56
