@@ -782,3 +782,23 @@ back against their sign-off figures, is recorded in `handoff_sdc.rst <handoff_sd
      - not run
      - crossings placed 54.8% and 58.2%
      - `top_route.rst <top_route.rst>`_
+   * - tile-17
+     - rfe_tile
+     - whole sign-off run of commit 4d88df2, ``make signoff`` from a clean checkout: SIGNOFF PASS, figures recorded in the checkout only
+     - +17.8 (sign-off)
+     - 0
+     - +2.0 (sign-off)
+     - as tile-15
+     - 0
+     - as tile-15
+     - `release12.rst <release12.rst>`_
+   * - top-56
+     - rfe_top
+     - whole sign-off run of commit 4d88df2, ``make signoff`` from a clean checkout: SIGNOFF PASS; the project's strip and flat timing checks fail, so release 1.2 was not released
+     - +11.8 (sign-off); flat -7.5
+     - 0 (sign-off); flat -375.7
+     - +7.5 (sign-off); flat +4.2 at FF
+     - 104 (target of none not met), 0 router violations
+     - 0
+     - 43,411 synthesized, 74,650 placed logic cells, 14,472 hold buffers; crossings 56.4% and 60.6%
+     - `release12.rst <release12.rst>`_

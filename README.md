@@ -18,12 +18,21 @@ specification's 60%, after three attempts (see Open). `make signoff` therefore e
 `SIGNOFF-ALL FAIL: top_floorplan`, and the block is handed off from this routed database,
 which routes with no violation.
 
+A fourth attempt at the strip, release 1.2 (commit 4d88df2, runs tile-17 and top-56), holds the
+active map in a copy for each half of the strip and splits the crossbars' control at the centre
+cut. Both levels pass sign-off, and the most crowded cut falls to 60.6%, 28 nets over the
+bound, but flat timing misses setup on the record inputs by 7.5 ps, so release 1.2 was not
+released and release 1.1 stays the released layout ([runs/release12.rst](runs/release12.rst)).
+Main holds the release 1.2 design. To rebuild release 1.1, check out commit e06341f and run
+`make signoff` with an empty build folder.
+
 Every figure of the targets table and of the release section comes from release 1.1, the
 layout of commit e06341f: one `make signoff` from a clean checkout of that commit with an
 empty build folder (sign-off runs tile-15 and top-48, recorded, and the project's own checks
 on their routed netlists), then `signoff run --release` on both levels (tile-16 and top-49) on
 the same build, in the same checkout moved on to commit 46e7018, which adds only the recorded
-figures in `runs/signoff.csv`. The hand-off read-back compares the views with the flat
+figures in `runs/signoff.csv`. The top's mutant figures alone come from sign-off's function
+checks of commit 5f091de (run top-bench-1), which adds the probe bench. The hand-off read-back compares the views with the flat
 timing script of commit 136908f, run on the same netlists (see the release section). The runs are recorded in
 [runs/release.rst](runs/release.rst) and [runs/top_route.rst](runs/top_route.rst). Release
 1.1 differs from release 1.0 (commit 5ceb2dc, runs tile-11 and top-40) in the tile's hold
@@ -140,20 +149,27 @@ results to live elsewhere.
 ## Open
 
 - The strip's crossings are 62.1% of its tracks at the centre cut and 72.2% at the most
-  crowded cut (top-48; 64.1% and 74.5% in release 1.0), against 60%. The records, requests
-  and responses cross at the plan's figure; the excess is the map's distribution copies and
-  the crossbars' control, whose guide straddles the centre cut. Three attempts missed the
-  bound: the restructured top (top-2), the taller strip, which cannot grow within the outline
-  goal and the 12 um channel limit (top-34), and the distribution guided under its clusters'
-  pins, which reached 60.7% and 69.4% placed at twice the slack to repair (top-39). Listed in
+  crowded cut in release 1.1 (top-48), against 60%. Four attempts missed the bound: the
+  restructured top (top-2), the taller strip, which cannot grow within the outline goal and
+  the 12 um channel limit (top-34), the distribution guided under its clusters' pins, which
+  reached 60.7% and 69.4% placed at twice the slack to repair (top-39), and release 1.2's map
+  copies and split control, which reach 56.4% at the centre cut and 60.6% at the most crowded
+  cut, inside the west half of the control's guide (top-56). Listed in
   [signoff/pending](signoff/pending); see [runs/top_route.rst](runs/top_route.rst).
+- Flat timing of the release 1.2 attempt misses setup by 7.5 ps on the record inputs, which
+  flat timing counts from a mean arrival 14.2 ps after the top's own. The routed repair of the
+  main branch times the inputs' setup harder by 20 ps for it, which the next whole run must
+  show (see [runs/release12.rst](runs/release12.rst)).
 - The hold buffers: the tile's fell from 1,416 to 468 (record and configuration inputs now
   timed from their earliest change, and the repair pads only ends that miss its margin), and
   the whole die's from 27,940 to 21,200, but the top's rose from 16,612 to 17,456, 4,754 over
   top-47's 12,702. With the stronger gates the clock tree stage's hold repair left 891 ends
   unpadded, which the routed repair padded to its larger margins, and global routing padded
   1,083 tile outputs that need none after routing. About 4,990 of the top's buffers lie beyond
-  the routed repair's own margins (see [runs/top_buffers.rst](runs/top_buffers.rst)).
+  the routed repair's own margins (see [runs/top_buffers.rst](runs/top_buffers.rst)). In
+  release 1.2 the tree and global-route repairs pad only ends that miss hold, which cuts the
+  top's hold buffers to 14,472 and the whole die's placed instances to 290,610 (top-56), still
+  well over the requirements' estimate of about 225,000.
 
 ## Release 1.1
 
