@@ -178,6 +178,9 @@ export TOP_FLAT_HOLD_MARGIN = 24
 # arrival 10.9 ps before the top's own at the fast corner (top-40)
 export TOP_FLAT_PORT_HOLD_MARGIN = 12
 export TOP_FLAT_SETUP_MARGIN = 32
+# and the clk inputs' setup this much harder (ps), for flat timing's mean 14.2 ps
+# after the top's own at the slow corner (top-56)
+export TOP_FLAT_INPUT_SETUP_MARGIN = 20
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(TOP_SCRIPTS)/top_final_pre.tcl

@@ -53,9 +53,11 @@ puts "Input ports given a buffer again: [llength $rebuffered] ($rebuffered)"
 # timing read rec_release[0] and rec_release[2] late by 36.5 and 22.5 ps,
 # while sign-off passed them: both levels' mean lay at a register on another
 # branch of the tree than the one that these outputs' flops and the top's
-# mean share. The repair sees every clk input's hold, and the scan and release
-# outputs' setup, harder by the margins in ps, and the constraints are read
-# again after it.
+# mean share. In run top-56 the mean over both levels lay 14.2 ps after the
+# top's own at the slow corner, and flat timing read the record inputs' setup
+# missed by 7.5 ps where sign-off passed them. The repair sees every clk
+# input's hold and setup, and the scan and release outputs' setup, harder by
+# the margins in ps, and the constraints are read again after it.
 set ::clock_tree_built 1
 source /opt/signoff/sdc.tcl
 
@@ -79,6 +81,9 @@ for { set chain 0 } { $chain < 61 } { incr chain } {
 set_input_delay {*}$outside -min [expr { -$::env(TOP_FLAT_HOLD_MARGIN) }] [get_ports {rec_valid[*] rec_data[*]}]
 set_input_delay {*}$outside -min [expr { -$::env(TOP_FLAT_PORT_HOLD_MARGIN) }] $other_in
 set_output_delay {*}$outside -max [expr { 365 + $::env(TOP_FLAT_SETUP_MARGIN) }] $flat_out
+set_input_delay {*}$outside -max [expr { 455 + $::env(TOP_FLAT_INPUT_SETUP_MARGIN) }] [get_ports {rec_valid[*] rec_data[*]}]
+set_input_delay {*}$outside -max [expr { 410 + $::env(TOP_FLAT_INPUT_SETUP_MARGIN) }] [get_ports {frsp_valid[*] frsp_data[*]}]
+set_input_delay {*}$outside -max [expr { 365 + $::env(TOP_FLAT_INPUT_SETUP_MARGIN) }] [get_ports {blk_ready[*] attr_ready[*]}]
 
 # Repair the scan enable's tree and the timing on extracted wires, and route again
 source $::env(ROUTED_REPAIR_TCL)
