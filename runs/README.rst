@@ -802,3 +802,13 @@ back against their sign-off figures, is recorded in `handoff_sdc.rst <handoff_sd
      - 0
      - 43,411 synthesized, 74,650 placed logic cells, 14,472 hold buffers; crossings 56.4% and 60.6%
      - `release12.rst <release12.rst>`_
+   * - top-57
+     - rfe_top
+     - top-56's top rebuilt from the global-route stage with the routed repair's input setup margin (commit e21bd49), eight threads; sign-off's parasitics and flat timing only
+     - flat +7.9
+     - flat 0
+     - flat +12.2 at SS, +4.2 at FF
+     - not recorded
+     - 0 router violations
+     - 74,626 placed logic cells
+     - `release12.rst <release12.rst>`_

@@ -107,5 +107,18 @@ both levels, which lay 14.2 ps after the top's own mean, from which sign-off and
 repair count it, since the top's registers stood 18.0 ps before the tiles' mean. The routed
 repair's margins covered that difference for the inputs' hold and the outputs' setup, but not
 for the inputs' setup. The routed repair now also times every ``clk`` input's
-setup harder by a margin (``TOP_FLAT_INPUT_SETUP_MARGIN``, 20 ps), which takes effect in the
-next whole run.
+setup harder by a margin (``TOP_FLAT_INPUT_SETUP_MARGIN``, 20 ps, commit e21bd49).
+
+top-57 rebuilt top-56's top from the global-route stage with that margin, in the same build
+(``make top-final``, 4.4 minutes), and sign-off's parasitics (``--only parasitics``, 8.0
+minutes) and flat timing were run on it. The routed repair ended with setup met in its own
+timing, and flat timing passes::
+
+    PASS setup: WNS 7.9 ps, TNS 0.0 ps, 0 failing endpoints, none allowed
+    PASS hold: WNS 12.2 ps, TNS 0.0 ps, 0 failing endpoints, none allowed
+    FLAT TIMING PASSED at the slow corner
+    PASS hold: WNS 4.2 ps, TNS 0.0 ps, 0 failing endpoints, none allowed
+    FLAT TIMING PASSED at the fast corner
+
+The rest of sign-off and of the project's checks was not run on top-57; a whole run of commit
+e21bd49 is the next step towards release 1.2.

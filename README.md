@@ -157,9 +157,10 @@ results to live elsewhere.
   cut, inside the west half of the control's guide (top-56). Listed in
   [signoff/pending](signoff/pending); see [runs/top_route.rst](runs/top_route.rst).
 - Flat timing of the release 1.2 attempt misses setup by 7.5 ps on the record inputs, which
-  flat timing counts from a mean arrival 14.2 ps after the top's own. The routed repair of the
-  main branch times the inputs' setup harder by 20 ps for it, which the next whole run must
-  show (see [runs/release12.rst](runs/release12.rst)).
+  flat timing counts from a mean arrival 14.2 ps after the top's own. The routed repair now
+  times the inputs' setup 20 ps harder for it (commit e21bd49), and top-56 rebuilt from global
+  routing with it passes flat timing at +7.9 ps (top-57). A whole run of that commit, and the
+  release runs after it, are still to be made (see [runs/release12.rst](runs/release12.rst)).
 - The hold buffers: the tile's fell from 1,416 to 468 (record and configuration inputs now
   timed from their earliest change, and the repair pads only ends that miss its margin), and
   the whole die's from 27,940 to 21,200, but the top's rose from 16,612 to 17,456, 4,754 over
