@@ -366,7 +366,7 @@ run does not yet exist.
        unchanged. A pipeline stage is no fix, since it would lengthen the credit loops and
        the fetch round trip. The placed and routed timing is the judge.
      - setup repair at global routing of top-50 (worst slack +10.1 ps after repair), and
-       sign-off's slack check of the routed top of release 1.2
+       sign-off's slack check of top-56 (45 of 45 items, setup +11.8 ps)
    * - D2
      - The derivation of the strip's crossings covers only the three column cuts, while the
        bound had always been missed at the guide's east edge. It leaves out the active beat
@@ -386,7 +386,8 @@ run does not yet exist.
        gate's output is a clock, which the tree delivers to both copies at the same edge.
        The staged map's paths to both copies are bounded at one ``clk`` period by the
        constraints' maximum delay from ``pclk`` to ``clk``, whose written reason covers them.
-     - sign-off's crossings and slack checks of the top; the bench's commit and reset runs
+     - sign-off's crossings and slack checks of top-56 (10 of 10 and 45 of 45 items); the
+       bench's commit and reset runs
    * - D4
      - Synthesis can merge the two copies, which have the same inputs, and leave one half of
        the strip reading the other's.
@@ -403,8 +404,9 @@ run does not yet exist.
      - The plan lists what the channel and the margin carry and gives the new rows. Global
        routing shows no overflow in either, and the drop is analysed again at every
        placement.
-     - global routing of the release 1.2 top; the drop check and sign-off's ir check of
-       release 1.2
+     - global routing of top-54 and top-56 (overflow only at the guide's top edge); the drop
+       check of top-56 (1.328% at most at a placement) and sign-off's ir check of top-56
+       (1.53%)
    * - D6
      - A core reset during the acknowledge of a commit can end with the default map or the
        staged map, depending on whether the ``pclk`` side saw the acknowledge. This predates
