@@ -39,7 +39,7 @@ timing script of commit 136908f, run on the same netlists (see the release secti
 repair and earliest input changes, which cut its hold buffers from 1,416 to 468, and in the
 top's closure on that tile: the tiles' clock pins balanced, the routed repair timed from the
 routed tree, and clock gates of 16 registers or more given the ICGx3 drive. The RTL is frozen
-at commit d6f64d0, with one later change that the specification lists. The notes for chip
+at commit d6f64d0, with two later changes that the specification lists. The notes for chip
 integration are [doc/integration.rst](doc/integration.rst), and `make handoff` writes the
 hand-off views to `build/handoff`.
 
