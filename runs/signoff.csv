@@ -30,16 +30,16 @@ rfe_top,bench_peak_window_to_ns,1036.72
 rfe_top,bench_sustained_beats_per_cycle,5.19
 rfe_top,bench_sustained_window_from_ns,694.932
 rfe_top,bench_sustained_window_to_ns,2512.93
-rfe_top,cell_area_um2,10848.5
+rfe_top,cell_area_um2,10608.7
 rfe_top,core_area_um2,113173
 rfe_top,die_area_um2,114662
-rfe_top,excepted_endpoints,1057
+rfe_top,excepted_endpoints,1825
 rfe_top,exceptions,16
-rfe_top,hold_slack_ns,0.006841
+rfe_top,hold_slack_ns,0.007521
 rfe_top,max_delays_ns,0.909
 rfe_top,period_ns,0.909
-rfe_top,power_mw,138.98
-rfe_top,setup_slack_ns,0.008792
-rfe_top,synth_cells,43099
-rfe_top,timed_endpoints,58533
-rfe_top,wire_length_um,1.39131e+06
+rfe_top,power_mw,138.081
+rfe_top,setup_slack_ns,0.026289
+rfe_top,synth_cells,43411
+rfe_top,timed_endpoints,59301
+rfe_top,wire_length_um,1.34167e+06
