@@ -812,3 +812,23 @@ back against their sign-off figures, is recorded in `handoff_sdc.rst <handoff_sd
      - 0 router violations
      - 74,626 placed logic cells
      - `release12.rst <release12.rst>`_
+   * - tile-18
+     - rfe_tile
+     - whole sign-off run of commit e21bd49, ``make signoff`` from a clean checkout: SIGNOFF PASS, recorded
+     - +17.8 (sign-off)
+     - 0
+     - +2.0 (sign-off)
+     - as tile-15
+     - 0
+     - as tile-15
+     - `release12.rst <release12.rst>`_
+   * - top-58
+     - rfe_top
+     - whole sign-off run of commit e21bd49, ``make signoff`` from a clean checkout: SIGNOFF PASS, recorded; the strip's crossings fail the project's floorplan check, every other check passes
+     - +26.3 (sign-off); flat +7.9
+     - 0
+     - +7.5 (sign-off); flat +4.2 at FF
+     - 104 (target of none not met), 0 router violations
+     - 0
+     - 43,411 synthesized, 74,626 placed logic cells, 14,433 hold buffers; crossings 56.5% and 60.8%
+     - `release12.rst <release12.rst>`_

@@ -122,3 +122,42 @@ timing, and flat timing passes::
 
 The rest of sign-off and of the project's checks was not run on top-57; a whole run of commit
 e21bd49 is the next step towards release 1.2.
+
+Whole run of commit e21bd49
+---------------------------
+
+``SIGNOFF_ALL_RECORD=1 make signoff`` from a clean clone of commit e21bd49 with an empty build
+folder (runs tile-18 and top-58, 111.2 minutes) ended on the strip alone::
+
+    tile_signoff     PASS                                              18.4
+    top_signoff      PASS                                              83.2
+    top_floorplan    FAIL exit 2                                        0.6
+    scan_sim         PASS                                               0.1
+    xsim             PASS                                               0.1
+    flat_timing      PASS                                               0.9
+    power_check      PASS                                               0.6
+    ir_check         PASS                                               0.8
+    SIGNOFF-ALL FAIL: top_floorplan
+
+    SIGNOFF PASS rfe_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rfe_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    PASS setup: WNS 7.9 ps, TNS 0.0 ps, 0 failing endpoints, none allowed      (flat, slow corner)
+    PASS hold: WNS 4.2 ps, TNS 0.0 ps, 0 failing endpoints, none allowed       (flat, fast corner)
+    FAIL bisection: most crowded cut at x = 184.3 um: 2957 nets, 60.8% of 4867 tracks on M2,M4,M6 in a strip of 82.9 um, bound 60.0%
+
+top-58 passes sign-off with setup +26.3 ps and hold +7.5 ps, 138.08 mW over the peak window, a
+drop of 1.53% at most, port register skew 40.6 ps (limit 45.5 ps), clock slew 49.0 ps, and
+mutants 30 of 30 and 19 of 20. Flat timing holds setup +7.9 ps and hold +12.2 ps at SS and
++4.2 ps at FF; idle power is 4.297 mW against 113.365 mW sustained (3.8%, 100% of 290,586 cells
+annotated); the drop at every placement is 1.328% at most (u_tile7, VDD) and the top's own worst
+points 1.700% and 1.642%. The strip's cuts are 32.5%, 56.5% and 27.7%, and 60.8% at the sweep's
+peak; the top holds 14,433 hold buffers and 74,626 placed logic cells (SLVT 14.4%), and global
+routing ends 104 tracks over. tile-18 equals tile-15.
+
+This layout meets every target that release 1.1 meets and misses the strip's bound and the
+overflow by less, so it is the candidate for release 1.2. Its figures were committed to
+``runs/signoff.csv`` as a commit of their own. The release runs (``signoff run --release`` at
+both levels on the same build), the hand-off views, the drop maps and the integration notes of
+release 1.2 were not made in this session; until they are, release 1.1 stays the released
+layout.
+

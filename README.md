@@ -158,9 +158,10 @@ results to live elsewhere.
   [signoff/pending](signoff/pending); see [runs/top_route.rst](runs/top_route.rst).
 - Flat timing of the release 1.2 attempt misses setup by 7.5 ps on the record inputs, which
   flat timing counts from a mean arrival 14.2 ps after the top's own. The routed repair now
-  times the inputs' setup 20 ps harder for it (commit e21bd49), and top-56 rebuilt from global
-  routing with it passes flat timing at +7.9 ps (top-57). A whole run of that commit, and the
-  release runs after it, are still to be made (see [runs/release12.rst](runs/release12.rst)).
+  times the inputs' setup 20 ps harder for it (commit e21bd49). The whole run of that commit
+  (tile-18 and top-58) passes sign-off at both levels and every project check but the strip
+  (60.8%), so it is the candidate for release 1.2. Its release runs, hand-off views and
+  integration notes are still to be made (see [runs/release12.rst](runs/release12.rst)).
 - The hold buffers: the tile's fell from 1,416 to 468 (record and configuration inputs now
   timed from their earliest change, and the repair pads only ends that miss its margin), and
   the whole die's from 27,940 to 21,200, but the top's rose from 16,612 to 17,456, 4,754 over
