@@ -269,7 +269,7 @@ What was not traced
   not kept, and its sign-off ran the parasitics group only.
 
 Release 1.2: the tree and global-route repairs pad only ends that miss
---------------------------------------------------------------------
+----------------------------------------------------------------------
 
 The first cause above is cut in release 1.2: the top's tree and global-route stages read the
 same hold repair setting as the tile's, so they add no hold cell at an end that already meets
