@@ -238,18 +238,21 @@ Core       ``rst_n`` low alone. Clears every ``clk``     ``rec_ready`` rises wit
            ``attr_valid`` stay low, and responses are
            ignored. The APB registers and a pending
            commit are kept.
-APB        ``presetn`` low alone. Holds ``pready`` low   ``pready`` rises at the first ``pclk``
-           and clears the APB registers, but a launched  edge after the synchronized release, and a
-           commit keeps its staged map and completes in  transfer in the first cycle after it
-           full. The core runs on.                       completes normally.
+APB        ``presetn`` low alone. Holds ``pready`` low   ``pready`` rises at the third ``pclk``
+           and clears the APB registers, but a launched  edge after ``presetn`` rises (the fourth
+           commit keeps its staged map and completes in  when the synchronizer resolves late), and
+           full. The core runs on.                       a transfer in the first cycle after it
+                                                         completes normally.
 =========  ============================================  ==========================================
 
 Use the power-up reset at power-up, because only it clears the commit request, which could
 otherwise power up high and commit an unknown map. The testbench holds both resets low for four
 ``pclk`` cycles, releases ``presetn`` first and ``rst_n`` three ``clk`` cycles later. It holds
 a core reset alone for six or seven ``clk`` cycles and an APB reset alone for three ``pclk``
-cycles. Shorter resets were not simulated. Reset the clusters' links and the fine rasterizers
-with a core reset, because it loses what is in flight.
+cycles. A core reset of any length acts in full, because each reset synchronizer clears both
+of its flops as soon as ``rst_n`` falls and releases at the second ``clk`` edge after it rises.
+Reset the clusters' links and the fine rasterizers with a core reset, because it loses what is
+in flight.
 
 To run another configuration, write ``MAP0`` to ``MAP5`` and ``BEATS``, write 1 to
 ``COMMIT``, and poll ``COMMIT`` until it reads 0, which takes at most eight ``pclk`` cycles.

@@ -403,8 +403,8 @@ that loads the tile's request register at edge 0 is on the bank port in the cycl
 edge 2, its response is on ``frsp_`` L cycles later, and its entry is written at edge 5 + L.
 Counted from the cycle n in which the request is on ``freq_``, the beat is on ``attr_data``
 with ``attr_valid`` high in cycle n + L + 3 when it is the tile's oldest beat and the attribute
-output register is empty or transfers its beat at the end of cycle n + L + 2. It comes later
-when beats ahead of it wait.
+output register is empty or transfers its beat at the end of cycle n + L + 2. When beats
+ahead of it wait, it is on ``attr_data`` in the cycle after the beat ahead of it transfers.
 
 When no core reset intervenes, every request produces exactly one attribute beat.
 
@@ -460,7 +460,9 @@ Status
 crossbar, every record credit is back, no tile has a record that it took and has not
 finished (see Release), no request, tag or response is in the fetch crossbar, and no release
 is pending. It therefore waits for every triangle in a tile's setup, walker and block FIFO.
-It does not wait for block records or beats in the links' output stages. A commit made while
+It does not wait for block records or beats in the links' output stages. A release is pending
+from the arrival of a batch's end-of-batch record until its ``rec_release`` pulse, or until a
+core reset. A commit made while
 ``STATUS.idle`` is 1 changes no walk in progress. ``STATUS.bank_error`` is sticky until a core
 reset. ``STATUS.commit_pending`` equals ``COMMIT`` bit 0.
 
@@ -507,6 +509,10 @@ behind it is in reset.
 Core reset alone
 ----------------
 
+A core reset of any length acts in full. Each reset synchronizer clears both of its flops as
+soon as ``rst_n`` falls and releases at the second ``clk`` edge after ``rst_n`` rises (the
+third when it resolves the rise late).
+
 While ``rst_n`` is low, and until its synchronizers release:
 
 - ``rec_ready``, ``rec_release``, ``freq_valid``, ``blk_valid`` and ``attr_valid`` are low.
@@ -523,10 +529,12 @@ configuration and a pending commit are kept. After the release ``rec_ready`` sta
 the ``clk`` side has sampled the commit request through its synchronizer, and a pending
 commit is applied in the cycle in which that wait ends. ``rec_ready`` rises within eight
 ``clk`` cycles after ``rst_n`` rises, and at the earliest one cycle after the configuration
-that will govern the first record is active. The check for responses with no tag is masked
-for L + 1 cycles after the release, when beats of requests sent before the reset may still
-arrive. Because the active configuration returns to its default, you must commit again after
-a core reset if you want the staged map.
+that will govern the first record is active. A response with no tag is ignored while
+``rst_n`` is low and in the cycles that end at the first L + 2 ``clk`` edges after ``rst_n``
+rises, which covers every response to a request sent before the reset. From the cycle that
+ends at edge L + 3 (L + 4 when the synchronizer resolves the release late) it sets
+``STATUS.bank_error``. Because the active configuration returns to its default, you must
+commit again after a core reset if you want the staged map.
 
 APB reset alone
 ---------------
@@ -538,8 +546,9 @@ The commit handshake is not touched. The staged map and beats return to the defa
 beats, except while a commit is pending: a launched commit holds them until the ``clk`` side
 has taken them, so it completes in full and the active configuration is never torn. Once the
 commit is acknowledged, the staged values clear if ``presetn`` is still low. The ``clk``
-domain and all ``clk`` ports are unaffected. ``pready`` rises at the first ``pclk`` edge after
-the synchronized release, and an access in the first cycle after it completes normally.
+domain and all ``clk`` ports are unaffected. ``pready`` rises at the third ``pclk`` edge after
+``presetn`` rises (the fourth when the synchronizer resolves the rise late), and an access in
+the first cycle after it completes normally.
 
 Power-up reset
 --------------
@@ -597,7 +606,10 @@ Contention
      - Returns either the pending or the completed state.
    * - ``frsp_valid[b]`` high in a cycle with no request due on bank b (a response with no tag)
      - The beat is dropped and ``STATUS.bank_error`` is set. The check runs while the block is
-       idle too, and is masked only during a core reset and for L + 1 cycles after it.
+       idle too. It ignores such a response only while ``rst_n`` is low and in the cycles
+       that end at the first L + 2 ``clk`` edges after ``rst_n`` rises. From the cycle that
+       ends at edge L + 3 (L + 4 when the synchronizer resolves the release late) it sets
+       the bit.
    * - ``frsp_valid[b]`` low in a cycle in which a response is due (a due tag with no response)
      - The entry is still written, with whatever ``frsp_data[b]`` holds in that cycle, the beat
        goes out on the attribute link as usual, and ``STATUS.bank_error`` is set.

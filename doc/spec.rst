@@ -757,10 +757,12 @@ every cycle of the run's steady window. The run's activity gives the power and t
 both levels.
 
 Each tile's clipped box of such a triangle spans four screen tiles, of which it owns one.
-Setup trims a box of at most 2 x 2 screen tiles by each column or row that holds none of the
-tile's own screen tiles, so the walker spends one cycle on the triangle, not four. Without
-the trim a tile took a triangle every four cycles and four of the eight tiles sent no request
-in each cycle of the window.
+In a box of at most 2 x 2 screen tiles, setup drops a column that holds none of the tile's own
+screen tiles when the other column holds one, and then, in what remains, a row that holds none
+when the other row holds one. A box that holds none of the tile's screen tiles is walked whole.
+The trim leaves the peak run's triangle one screen tile in each tile, so the walker spends one
+cycle on it, not four. Without the trim a tile took a triangle every four cycles and four of
+the eight tiles sent no request in each cycle of the window.
 
 Port budgets
 ------------
@@ -1040,10 +1042,11 @@ Walker rate
 
 A walk costs one cycle for each group of up to ``EVALUATORS`` blocks of a row that lie in one
 owned screen tile, counted from the row's first block and from the first block of each later
-screen tile, and one cycle for each screen tile of a row that the tile does not own. A culled
-triangle or an empty box costs one cycle. The next triangle's walk starts in the cycle after
-the last one, except after a walk whose last cycle skips an unowned screen tile of more than
-``EVALUATORS`` blocks, which costs one cycle more.
+screen tile, and one cycle for each screen tile of a row that the tile does not own, counted on
+the box after setup's trim (see Peak load). A culled triangle or an empty box costs one cycle.
+The next triangle's walk starts in the cycle after the last one, except after a walk whose
+last cycle skips an unowned screen tile of more than ``EVALUATORS`` blocks, which costs one
+cycle more.
 
 The ``walk_rate`` run checks this for every triangle after the first of each tile's stream.
 Each triangle leaves exactly one record, either its one covered block or an empty record,
