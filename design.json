@@ -73,7 +73,8 @@
       "+test=order",
       "+test=wake",
       "+test=release",
-      "+test=walk_rate"
+      "+test=walk_rate",
+      "+test=reset_ports +then=reset_commit"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1032,6 +1032,22 @@ run with probes inside the design (see Probes inside the design).
        trimmed by setup. The cycles between two triangles' last records must equal the
        walker rate below.
      - passes
+   * - ``reset_ports +then=reset_commit``
+     - Two tests in one run. ``reset_ports`` drops ``rst_n`` at five phases of a cycle in mid
+       traffic, with cluster 1 offering a record into a ready link and fetch traffic live,
+       for seven cycles and, at three more phases, for less than one cycle. ``rec_ready``,
+       ``rec_release``, ``freq_valid``, ``blk_valid`` and ``attr_valid`` must be 0 at the edge
+       that ends the cycle of the fall and at every edge until ``rec_ready`` rises, and the
+       bench's monitors must count no transfer at that edge. ``reset_commit`` commits a map
+       that differs from the default in entry 0, with 7 or 3 beats, and asserts ``rst_n`` alone
+       0.5 to 80.5 ns after the commit's completing edge in steps of 2.5 ns (seven cycles long),
+       at four points for 0.4 ns, and at one for 200 cycles. A ``COMMIT`` read started after
+       the fall tells whether the commit was pending. The record offered at the release must
+       then reach the tile that the committed map gives it (or the default map's, when the
+       commit had completed), ``ACTIVE_BEATS`` must show the matching count, and ``rec_ready``
+       must rise within eight cycles of the release.
+     - fails (a commit pending at a core reset is lost, and the five outputs are high in the
+       cycle in which ``rst_n`` falls)
 
 The release check in every run fails a release that comes before the bank model has returned
 every beat of every record of the batch, to every tile that took it, or that comes twice or
@@ -1122,7 +1138,7 @@ Probes inside the design
 
 Sign-off runs the bench on the synthesized and final netlists as well as on the RTL, and its
 design check fails a bench that reaches inside the design. ``rfe_tb`` therefore keeps to the
-ports. A second top, ``rfe_probe_tb``, instantiates it unchanged and binds two probes into the
+ports. A second top, ``rfe_probe_tb``, instantiates it unchanged and binds three probes into the
 design:
 
 - A probe on every instance of the clock gate cell. It counts the edges of each tile's root
@@ -1134,12 +1150,21 @@ design:
   reset. Both counts take the same push and pop on that clock. Only the FIFO's own count
   feeds its term of the crossbar's busy flag, and the arbiter's term covers it, so no port
   shows a wrong count.
+- A probe in ``rfe_apb_regs`` that forces the first flop of ``u_active_beats_sync`` to a mix of
+  the old and new active beat count for the one ``pclk`` edge after the count changes, with
+  the low two bits from the new count and the high two from the old. A real edge within the
+  skew of the four bits takes such a mix, which simulation cannot produce. It acts only in the
+  ``active_beats_skew`` run, which changes the count from 6 to 8 by a commit and back by a core
+  reset at four phases while ``ACTIVE_BEATS`` is read back to back. Every read must return 6
+  or 8. That run fails on the RTL as it stands, which passes the mix to a read.
 
-Sign-off runs ``rfe_probe_tb`` with the bench's eleven runs as an extra bench of the top. An
+Sign-off runs ``rfe_probe_tb`` with the bench's twelve runs and ``active_beats_skew`` as an
+extra bench of the top. An
 extra bench runs in the coverage and mutant checks only, and a release run counts the bench
 alone. A bind to a module that the design does not contain attaches nothing, so the probe
 bench also builds on sign-off's flattened mutant netlist, which keeps the names of the gate
-instances but has no fetch crossbar module. After the power-up reset each run prints a
+instances but has no fetch crossbar or APB register module, so ``active_beats_skew`` there
+checks its reads without the forced mix. After the power-up reset each run prints a
 ``probes:`` line with what it found. ``make test-bench-probes`` runs the probe bench in the
 simulator on the RTL and on the four mutants in ``tests/cases/``, each of which must fail.
 

@@ -89,7 +89,8 @@ names = ["rec_data[137]", "rec_data[138]", "rec_data[139]", "rec_data[140]", "re
 reason = "The reserved bits of each record are ignored by the block, as the interface states."
 
 # The bench's runs again, with probes bound inside the design that the bench itself must
-# not reach: the tiles' root clock gates and the fetch crossbar's request FIFO counts
+# not reach: the tiles' root clock gates, the fetch crossbar's request FIFO counts and the
+# APB side's synchronizer of the active beat count
 [[extra_bench]]
 top = "rfe_probe_tb"
 files = ["tb/cells/ICGx1_ASAP7_75t_R.sv", "tb/rfe_model.sv", "tb/rfe_stimulus.sv", "tb/rfe_tb.sv", "tb/rfe_probe_tb.sv"]
@@ -104,7 +105,9 @@ plusargs = [
   "+test=order",
   "+test=wake",
   "+test=release",
-  "+test=walk_rate"
+  "+test=walk_rate",
+  "+test=reset_ports +then=reset_commit",
+  "+test=active_beats_skew"
 ]
 
 # Power over the peak run's steady window, in which every tile requests in

@@ -9,6 +9,9 @@ package rfe_probe_pkg;
   bit idle_stretch;
   string open_gates [$];
   int count_probes;
+  int beats_probes;
+  bit skew_armed;
+  int skews;
 endpackage
 
 // Watch one clock gate
@@ -82,11 +85,50 @@ module rfe_fetch_count_probe (
   end
 endmodule
 
+// Catch one pclk sample of the active beat count between its old and new value
+// Each bit of the count crosses on its own synchronizer flop, so a pclk edge within the
+// bits' skew can take some bits of each count. Simulation moves all bits at once, so the
+// probe forces that mix into the first flop for the one edge after the count changes, with
+// the low two bits from the new count and the high two from the old.
+module rfe_active_beats_probe (
+  input logic pclk,
+  input logic [3:0] count
+);
+  logic [3:0] last_count;
+  logic [3:0] mix;
+  logic [3:0] settled;
+
+  initial rfe_probe_pkg::beats_probes++;
+
+  always @(count) begin
+    if (rfe_probe_pkg::skew_armed && !$isunknown(last_count) && count != last_count) begin
+      mix = (count & 4'b0011) | (last_count & 4'b1100);
+      settled = count;
+      if (mix != count && mix != last_count) begin
+        @(posedge pclk);
+        #1ps;
+        force rfe_apb_regs.u_active_beats_sync.meta = mix;
+        @(posedge pclk);
+        #1ps;
+
+        // Leave the flop holding the value that it would have taken at that edge
+        force rfe_apb_regs.u_active_beats_sync.meta = settled;
+        #1ps;
+        release rfe_apb_regs.u_active_beats_sync.meta;
+        rfe_probe_pkg::skews++;
+        $display("probes: ACTIVE_BEATS synchronizer sampled %0d between %0d and %0d", mix, last_count, settled);
+      end
+    end
+    last_count = count;
+  end
+endmodule
+
 // Attach the probes
 // A bind to a module that the design does not contain attaches nothing, so sign-off's
 // flattened mutant netlists build without the count probe.
 bind ICGx1_ASAP7_75t_R rfe_gate_probe u_gate_probe (.gated_clk(GCLK));
 bind rfe_fetch_xbar rfe_fetch_count_probe u_count_probe (.clk(gated_clk), .rst_n(rst_n));
+bind rfe_apb_regs rfe_active_beats_probe u_active_beats_probe (.pclk(pclk), .count(core_active_beats));
 
 module rfe_probe_tb;
 
@@ -109,6 +151,24 @@ module rfe_probe_tb;
     if (rfe_probe_pkg::root_gates != TILES) begin
       bench.errors++;
       $error("probes: %0d tile root gates found, expected %0d", rfe_probe_pkg::root_gates, TILES);
+    end
+
+    // Arm the count probe for its own run
+    // A flattened netlist has no APB register module, so the run then checks its reads alone.
+    if (bench.test == "active_beats_skew") begin
+      if (rfe_probe_pkg::beats_probes != 0) begin
+        rfe_probe_pkg::skew_armed = 1;
+        $display("probes: ACTIVE_BEATS synchronizer armed");
+      end else begin
+        $display("probes: ACTIVE_BEATS synchronizer not forced, no APB register module");
+      end
+    end
+  end
+
+  // Expect one mixed sample for each change of the count
+  final begin
+    if (rfe_probe_pkg::skew_armed && rfe_probe_pkg::skews != 8) begin
+      $error("probes: %0d mixed ACTIVE_BEATS samples forced, expected 8", rfe_probe_pkg::skews);
     end
   end
 

@@ -175,6 +175,11 @@ module rfe_tb;
   int commit_offsets;
   int random_phases;
 
+  // Records taken while the expected configuration is still unknown
+  bit hold_accepts;
+  int held_clusters[$];
+  record_t held_records[$];
+
   // Report a failure
   function automatic void fail(input string text);
     errors++;
@@ -285,13 +290,24 @@ module rfe_tb;
     // Take records from the cluster links
     for (int c = 0; c < CLUSTERS; c++) begin
       if (rec_valid[c] && rec_ready[c]) begin
-        model.accept(c, rec_data[c * 144 +: 144]);
+        if (hold_accepts) begin
+          held_clusters.push_back(c);
+          held_records.push_back(rec_data[c * 144 +: 144]);
+        end else begin
+          model.accept(c, rec_data[c * 144 +: 144]);
+        end
         accepted[c] = 1'b1;
         records_accepted++;
         link_records[c]++;
       end else if (window && window_rec_clusters[c]) begin
         window_miss($sformatf("cluster %0d link took no record", c));
       end
+    end
+
+    if (hold_accepts && (freq_valid != 0 || blk_valid != 0 || attr_valid != 0 || rec_release != 0)) begin
+      fail($sformatf({"output before the bench knew the configuration: freq_valid %b blk_valid %b attr_valid %b ",
+                      "rec_release %b, expected none while the tiles wait at cluster 0"}, freq_valid, blk_valid,
+                     attr_valid, rec_release));
     end
 
     // Check requests at the bank ports and queue their responses
@@ -1255,8 +1271,367 @@ module rfe_tb;
     end
   endtask
 
+  // Map that differs from the default in entry 0 alone
+  function automatic map_t entry_zero_map(input int tile);
+    map_t map;
+    map = rfe_geometry::default_map();
+    map[2:0] = 3'(tile);
+    return map;
+  endfunction
+
+  // Commit, then a core reset a set time after the commit's completing edge
+  // The record offered at the release waits at cluster 7 while every token names cluster 0,
+  // so nothing leaves the block until the bench has read whether the commit was pending and
+  // released the other clusters' empty batches. Its destination tile and beat count show
+  // which configuration distributed it.
+  task automatic commit_across_reset(input map_t map, input int beats, input real offset_ns, input real hold_ns,
+                                     input string label);
+    logic [31:0] data;
+    logic error;
+    bit write_done;
+    bit pending;
+    bit ready_seen;
+    int ready_edges;
+    map_t expected_map;
+    int expected_beats;
+    record_t record;
+    logic [7:0] destination;
+    int sent_before[TILES];
+    int waited;
+
+    apb_write(ADDRESS_MAP, map[31:0]);
+    apb_write(ADDRESS_BEATS, 32'(beats));
+    write_done = 0;
+    pending = 0;
+    ready_seen = 0;
+    ready_edges = 0;
+    fork
+      begin
+        apb_write(ADDRESS_COMMIT, 32'h1);
+        write_done = 1;
+      end
+      begin
+        @(apb_done);
+        #(offset_ns * 1ns);
+        rst_n = 1'b0;
+        reset_edges = 0;
+        model.reset_core();
+        stim.clear();
+        hold_accepts = 1;
+        held_clusters.delete();
+        held_records.delete();
+        fork
+          begin
+            wait (write_done);
+            apb_read(ADDRESS_COMMIT, data);
+            pending = data[0];
+          end
+          begin
+            #(hold_ns * 1ns);
+            rst_n = 1'b1;
+            record = stim.near_block(0, 0, stim.pick(0, 65535));
+            record[136] = 1'b1;
+            rec_data[7 * 144 +: 144] = record;
+            rec_valid[7] = 1'b1;
+            while (!ready_seen && ready_edges < 8) begin
+              @(posedge clk);
+              ready_edges++;
+              ready_seen = rec_ready === 8'hFF;
+            end
+            if (!ready_seen) begin
+              fail($sformatf("%s: rec_ready %b 8 cycles after rst_n rose, expected ff within 8 cycles", label,
+                             rec_ready));
+            end
+          end
+        join
+      end
+    join
+
+    // Let the monitor take the record at the edge that showed rec_ready high
+    next_cycle();
+
+    // Set the expected configuration, then let the tiles reach cluster 7
+    expected_map = pending ? map : rfe_geometry::default_map();
+    expected_beats = pending ? beats : DEFAULT_BEATS;
+    model.active_map = expected_map;
+    model.active_beats = expected_beats;
+    foreach (held_records[i]) begin
+      model.accept(held_clusters[i], held_records[i]);
+    end
+    hold_accepts = 0;
+    if (held_records.size() != 1) begin
+      fail($sformatf("%s: %0d records taken after the release, expected the one offered on cluster 7", label,
+                     held_records.size()));
+    end
+    destination = rfe_geometry::destinations(record, expected_map);
+    sent_before = triangles_sent;
+    stim.batches[7] = 1;
+    stim.close_round();
+
+    // Check the tile that the record reached before the scoreboard's own checks
+    waited = 0;
+    while (triangles_sent == sent_before && waited < 400) begin
+      next_cycle();
+      waited++;
+    end
+    for (int t = 0; t < TILES; t++) begin
+      if ((triangles_sent[t] != sent_before[t]) != destination[t]) begin
+        fail($sformatf({"%s: tile %0d %s the record after the reset, expected destinations %b under the %s ",
+                        "configuration with %0d beats"}, label, t, destination[t] ? "never sent" : "sent",
+                       destination, pending ? "committed" : "default", expected_beats));
+      end
+    end
+    drain(2000, $sformatf("%s, commit %s at the reset", label, pending ? "pending" : "complete"));
+    wait_commit();
+    apb_read(ADDRESS_ACTIVE_BEATS, data);
+    if (data[3:0] != 4'(expected_beats)) begin
+      fail($sformatf("%s: ACTIVE_BEATS %0d after the reset, expected %0d (commit %s when rst_n fell)", label,
+                     data[3:0], expected_beats, pending ? "pending" : "complete"));
+    end
+    $display("%s: commit %s at the reset, rec_ready high %0d edges after the release, active beats %0d", label,
+             pending ? "pending" : "complete", ready_edges, data[3:0]);
+  endtask
+
+  // Core reset at every point of a commit's handshake
+  task automatic run_reset_commit();
+    map_t maps[2];
+    int beats[2];
+    real cycle_ns;
+    int step;
+    maps[0] = entry_zero_map(5);
+    maps[1] = entry_zero_map(3);
+    beats[0] = 7;
+    beats[1] = 3;
+    cycle_ns = real'(int'(period_ns * 1000.0)) / 1000.0;
+
+    // Sweep the reset over the handshake and past its end, seven cycles long
+    step = 0;
+    while (step <= 32) begin
+      commit_across_reset(maps[step % 2], beats[step % 2], 0.5 + 2.5 * step, 7.0 * cycle_ns,
+                          $sformatf("reset %0.1f ns after commit", 0.5 + 2.5 * step));
+      step++;
+    end
+
+    // Repeat a few points with a reset shorter than a cycle, and one long reset
+    step = 0;
+    while (step < 4) begin
+      commit_across_reset(maps[step % 2], beats[step % 2], 8.0 + 12.5 * step, 0.4,
+                          $sformatf("0.4 ns reset %0.1f ns after commit", 8.0 + 12.5 * step));
+      step++;
+    end
+    commit_across_reset(maps[0], beats[0], 30.5, 200.0 * cycle_ns, "200-cycle reset 30.5 ns after commit");
+  endtask
+
+  // Outputs from the cycle in which rst_n falls until the synchronizers release
+  // rst_n falls at phase_ps after an edge, while cluster 1 offers a record into a ready link
+  // and fetch traffic is live. A reset of length_ps rises again before the next edge; with
+  // length_ps 0 it is held for seven cycles.
+  task automatic reset_in_cycle(input int phase_ps, input int length_ps, input string label);
+    longint records_before;
+    longint blocks_before;
+    longint beats_before;
+    int releases_before;
+    int edges;
+    int edges_after_rise;
+    bit risen;
+    bit released;
+    logic [7:0] ready_seen;
+    logic [7:0] release_seen;
+    logic [7:0] request_seen;
+    logic [7:0] block_seen;
+    logic [7:0] beat_seen;
+
+    $display("%s: rst_n falls %0d ps after edge %0d, rec_ready %b freq_valid %b blk_valid %b attr_valid %b", label,
+             phase_ps, cycle, rec_ready, freq_valid, blk_valid, attr_valid);
+    records_before = records_accepted;
+    blocks_before = blocks_delivered;
+    beats_before = beats_delivered;
+    releases_before = releases();
+    rst_n = 1'b0;
+    reset_edges = 0;
+    model.reset_core();
+    stim.clear();
+    last_blk_valid = '0;
+    last_attr_valid = '0;
+    risen = 0;
+    released = 0;
+    edges = 0;
+    edges_after_rise = 0;
+    fork
+      begin
+        if (length_ps > 0) begin
+          #(length_ps * 1ps);
+        end else begin
+          repeat (7) @(posedge clk);
+          #300ps;
+        end
+        rst_n = 1'b1;
+        risen = 1;
+      end
+      while (!released) begin
+        @(posedge clk);
+        edges++;
+        if (risen) begin
+          edges_after_rise++;
+        end
+        ready_seen = rec_ready;
+        release_seen = rec_release;
+        request_seen = freq_valid;
+        block_seen = blk_valid;
+        beat_seen = attr_valid;
+
+        // Stop at the first edge with rec_ready high once rst_n has risen
+        if (risen && ready_seen !== 8'h00) begin
+          released = 1;
+          if (edges == 1) begin
+            fail($sformatf("%s: rec_ready %b at the first edge after rst_n fell, expected 0", label, ready_seen));
+          end
+        end else if (ready_seen !== 8'h00) begin
+          fail($sformatf("%s: rec_ready %b %0d edges after rst_n fell, expected 0 while in reset", label,
+                         ready_seen, edges));
+        end
+        if ({release_seen, request_seen, block_seen, beat_seen} !== '0) begin
+          fail($sformatf({"%s: %0d edges after rst_n fell rec_release %b freq_valid %b blk_valid %b attr_valid %b, ",
+                          "expected all 0 until the synchronizers release"}, label, edges, release_seen,
+                         request_seen, block_seen, beat_seen));
+        end
+        if (edges_after_rise > 8) begin
+          fail($sformatf("%s: rec_ready still %b 8 cycles after rst_n rose, expected ff", label, ready_seen));
+          released = 1;
+        end
+
+        // Count no transfer at the edge that ends the cycle of the fall
+        if (edges == 1) begin
+          #1ps;
+          if (records_accepted != records_before || blocks_delivered != blocks_before ||
+              beats_delivered != beats_before || releases() != releases_before) begin
+            fail($sformatf({"%s: the edge after rst_n fell moved %0d records, %0d block records, %0d beats and ",
+                            "%0d releases, expected none"}, label, records_accepted - records_before,
+                           blocks_delivered - blocks_before, beats_delivered - beats_before,
+                           releases() - releases_before));
+          end
+          for (int c = 0; c < CLUSTERS; c++) begin
+            accepted[c] = 1'b0;
+          end
+          rec_valid = '0;
+        end
+      end
+    join
+    $display("%s: outputs low for %0d edges, rec_ready %b %0d edges after rst_n rose", label, edges - 1, ready_seen,
+             edges_after_rise);
+  endtask
+
+  // Core reset at several phases of a cycle in mid traffic
+  task automatic run_reset_ports();
+    int phases[8];
+    int lengths[8];
+    int tries;
+    bit found;
+    phases = '{100, 300, 480, 700, 860, 150, 520, 40};
+    lengths = '{0, 0, 0, 0, 0, 450, 300, 800};
+    foreach (phases[i]) begin
+      gap_percent = stim.pick(0, 20);
+      blk_ready_percent = stim.pick(40, 80);
+      attr_ready_percent = stim.pick(40, 80);
+      stim.random_rounds(6, 6);
+      repeat (60) next_cycle();
+
+      // Wait for cluster 1 to offer into a ready link with fetch traffic live
+      found = 0;
+      tries = 0;
+      while (!found && tries < 2000) begin
+        next_cycle();
+        #((phases[i] - 1) * 1ps);
+        found = rst_n && rec_valid[1] && !accepted[1] && rec_ready[1] && freq_valid != 0 && attr_valid != 0;
+        tries++;
+      end
+      if (!found) begin
+        fail($sformatf("reset %0d: cluster 1 never offered a record into a ready link with fetch traffic live", i));
+        finish_run();
+      end
+      reset_in_cycle(phases[i], lengths[i],
+                     lengths[i] > 0 ? $sformatf("reset %0d, %0d ps long", i, lengths[i]) :
+                                      $sformatf("reset %0d, seven cycles", i));
+    end
+    stim.random_rounds(3, 4);
+    drain(20000, "traffic after the resets");
+  endtask
+
+  // Reads of ACTIVE_BEATS back to back while the count changes
+  // The probe bench catches one pclk sample of the count between two values. Every read
+  // must return a count that was active.
+  task automatic read_active_beats(input int reads, input int old_beats, input int new_beats, input string label);
+    logic [31:0] data;
+    logic error;
+    int new_reads;
+    new_reads = 0;
+    for (int i = 0; i < reads; i++) begin
+      apb_access(1'b0, ADDRESS_ACTIVE_BEATS, 32'h0, data, error, 1);
+      if (error !== 1'b0 || (data !== 32'(old_beats) && data !== 32'(new_beats))) begin
+        fail($sformatf("%s: ACTIVE_BEATS read %0d returned %h with pslverr %b, expected %0d or %0d", label, i, data,
+                       error, old_beats, new_beats));
+      end
+      if (data === 32'(new_beats)) begin
+        new_reads++;
+      end
+    end
+    if (data !== 32'(new_beats)) begin
+      fail($sformatf("%s: last ACTIVE_BEATS read %0d, expected %0d", label, data[3:0], new_beats));
+    end
+    $display("%s: %0d reads, %0d of them %0d", label, reads, new_reads, new_beats);
+  endtask
+
+  task automatic run_active_beats_skew();
+    int phase;
+    phase = 0;
+    while (phase < 4) begin
+
+      // Change the count from 6 to 8 by a commit
+      apb_write(ADDRESS_BEATS, 32'd8);
+      apb_write(ADDRESS_COMMIT, 32'h1);
+      #(10ns * phase);
+      read_active_beats(10, 6, 8, $sformatf("commit, phase %0d", phase));
+      wait_commit();
+      model.active_beats = 8;
+
+      // Return the count to 6 by a core reset
+      fork
+        read_active_beats(12, 8, 6, $sformatf("core reset, phase %0d", phase));
+        begin
+          #(40ns + 10ns * phase);
+          core_reset_enter();
+          repeat (5) next_falling();
+          core_reset_leave(0, 0, '0);
+        end
+      join
+      phase++;
+    end
+  endtask
+
+  // One test of the run
+  task automatic run_test(input string name);
+    case (name)
+      "peak": run_peak();
+      "idle": run_idle();
+      "sustained": run_sustained();
+      "random": run_random();
+      "core_reset": run_core_reset();
+      "apb_reset": run_apb_reset();
+      "order": run_order();
+      "wake": run_wake();
+      "release": run_release();
+      "walk_rate": run_walk_rate();
+      "reset_commit": run_reset_commit();
+      "reset_ports": run_reset_ports();
+      "active_beats_skew": run_active_beats_skew();
+      default: fail({"unknown test ", name});
+    endcase
+  endtask
+
   // Run selection
+  // A run may add a second test with +then=NAME, which starts from the first one's end.
   initial begin
+    string next_test;
     errors = 0;
     cycle = 0;
     checking = 0;
@@ -1277,6 +1652,7 @@ module rfe_tb;
     commit_reads = 40;
     commit_offsets = 16;
     random_phases = 12;
+    hold_accepts = 0;
 
     scan_en = 1'b0;
     test_mode = 1'b0;
@@ -1329,19 +1705,11 @@ module rfe_tb;
     apb_expect(ADDRESS_BEATS, 32'hF, 32'd6, "staged beats after power-up");
     apb_expect(ADDRESS_STATUS, 32'h7, 32'h1, "status after power-up");
 
-    case (test)
-      "peak": run_peak();
-      "idle": run_idle();
-      "sustained": run_sustained();
-      "random": run_random();
-      "core_reset": run_core_reset();
-      "apb_reset": run_apb_reset();
-      "order": run_order();
-      "wake": run_wake();
-      "release": run_release();
-      "walk_rate": run_walk_rate();
-      default: fail({"unknown test ", test});
-    endcase
+    run_test(test);
+    if ($value$plusargs("then=%s", next_test)) begin
+      $display("run %s after %s", next_test, test);
+      run_test(next_test);
+    end
 
     if (test != "order") begin
       apb_expect(ADDRESS_STATUS, 32'h2, 32'h0, "no bank error at the end");
