@@ -94,6 +94,8 @@ set_output_delay {*}$outside -min 0 $scan_out
 
 # Asynchronous reset
 # Bound the core reset to one clk period, because it is asserted at any time and released through the synchronizer
+# The bound also takes blk_valid and attr_valid low through the synchronizer's clear and their reset gates, within
+# one clk period less their output budget, so the top's ports are low a period after rst_n falls
 set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]
 
 # Drop the hold check of the core reset, because its release is synchronized

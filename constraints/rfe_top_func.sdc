@@ -108,6 +108,9 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
 # Asynchronous resets
 # Bound the core reset to one clk period, because it is asserted at any time and released through synchronizers
+# The bound also takes rec_ready, rec_release, freq_valid, blk_valid and attr_valid low through the synchronizers'
+# clear and the reset gate at each port, within one clk period less the port's output budget, so every port that
+# accepts transfers is low at its receiver by the first clk edge a full period after rst_n falls
 set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]
 
 # Drop the hold check of the core reset, because its release is synchronized in each clock domain

@@ -7,7 +7,8 @@ operation, then limits, errors and mode changes, then the budgets. A second revi
 corrected plan added cases R1 to R4. The top's later restructuring changed the architecture,
 and its changes were reviewed the same way in cases C1 to C6. Release 1.2 holds the active map
 twice and splits the crossbars' control at the centre cut, and that revision was reviewed by
-one new reviewer from the requirements and the revised plan alone, in cases D1 to D6. Each row gives a failing case
+one new reviewer from the requirements and the revised plan alone, in cases D1 to D6. Cases
+C19 and C20 are faults at the ports found after that. Each row gives a failing case
 that was worked through the plan, its severity, what was done, and the test or run that covers
 it. Testbench runs are named by their plusargs (``+test=NAME``) and layout runs by their run
 records. A row whose check needs a layout, flat timing or a drop analysis says so while that
@@ -98,8 +99,8 @@ run does not yet exist.
      - An unrequested beat while the fetch clock is gated sets no error, and beats of
        requests sent before a core reset set the error after a clean reset.
      - minor
-     - ``frsp_valid`` is sampled on the ungated clock for this check, which is masked for
-       L + 1 cycles after a core reset.
+     - ``frsp_valid`` is sampled on the ungated clock for this check, which ignores such a
+       response until the first L + 2 ``clk`` edges after ``rst_n`` rises have passed.
      - ``+test=order`` (an unrequested beat while idle and a lost response each set the bit,
        a core reset clears it), ``+test=core_reset`` (a core reset in mid-fetch leaves it
        clear), both at L = 2. The case at L = 3 is still open, because the testbench does not
@@ -353,6 +354,29 @@ run does not yet exist.
        rectangle rule of M3 at every rail via (top-33); it stands 0.33 um east of the centre.
      - sign-off's ir check of top-35 and the project's drop check of top-35 (1.75% and 1.67%
        at the top's own worst point, every placement 1.33% at most)
+   * - C19
+     - A core reset drops ``rec_ready``, ``rec_release``, ``freq_valid``, ``blk_valid`` and
+       ``attr_valid`` only at the first ``clk`` edge after ``rst_n`` falls, because each is a
+       register with a synchronous clear. At that edge a cluster's record transfers into a
+       link buffer that the same edge clears, and banks and fine rasterizers take transfers.
+     - serious
+     - Each of the five outputs is its register ANDed with the synchronized core reset, which
+       falls with ``rst_n``, as ``pready`` is with the APB reset (C10). The internal logic
+       keeps reading the register, because the reset clears all that it would change. The
+       constraints' bound from ``rst_n`` takes the ports low within one period less their
+       output budgets.
+     - ``+test=reset_ports`` (``rst_n`` falls at several phases of a cycle, also for less
+       than a cycle, with records, requests and beats flowing); sign-off's slack check
+   * - C20
+     - ``ACTIVE_BEATS`` can read a count that was never active. A core reset or a commit
+       changes the four bits of the ``clk`` count at once, asynchronously to ``pclk``, and
+       four independent synchronizers can catch a mix of the old and new count.
+     - minor
+     - A read takes a sample of the four synchronizers only when it equals the sample before
+       it, and otherwise the count last taken, so a mixed sample, which lasts one edge, is
+       never read. The crossing's written reason says so.
+     - the probe bench's ``+test=active_beats_skew`` (a mixed sample forced into the
+       synchronizers); sign-off's crossings check
    * - D1
      - With the control split at the centre cut, a tile's decision on the head of a cluster on
        the other side, the clear back to that cluster's pending mask and its retire, and the
@@ -411,8 +435,12 @@ run does not yet exist.
      - A core reset during the acknowledge of a commit can end with the default map or the
        staged map, depending on whether the ``pclk`` side saw the acknowledge. This predates
        the change.
-     - minor
-     - None. Both copies agree in either outcome, and the interface tells software to commit
-       again after a core reset if it wants the staged map.
-     - ``+test=core_reset`` (a commit pending across a core reset) and ``+test=apb_reset``
+     - serious
+     - A commit that is pending when ``rst_n`` falls stays pending through the reset and is
+       applied in the first cycle after the reset's wait, before ``rec_ready`` rises. The
+       ``pclk`` side raises the request again and holds it until two edges after its copy of
+       the reset releases, and the ``clk`` side samples the pending bit through a synchronizer
+       of its own.
+     - ``+test=reset_commit`` (a core reset swept over the whole handshake, the first records
+       checked against the committed map), ``+test=core_reset`` and ``+test=apb_reset``
 

@@ -59,7 +59,7 @@ Port                    Dir    Width   Edge    Meaning
 ``pslverr``             out    1       west    APB error
 ``rec_valid``           in     8       north   record valid, per cluster
 ``rec_data``            in     1152    north   record, 144 bits per cluster
-``rec_ready``           out    8       north   record ready, per cluster, from a flop
+``rec_ready``           out    8       north   record ready, per cluster
 ``rec_release``         out    8       north   batch release pulse, per cluster
 ``freq_valid``          out    8       north   fetch request valid, per bank
 ``freq_data``           out    192     north   fetch request, 24 bits per bank
@@ -260,10 +260,11 @@ The cluster links, block links and attribute links are valid and ready links. A 
 happens at an edge when valid and ready are both high in the cycle that it ends. Once valid
 is high it stays high, with its data unchanged, until the transfer. The block obeys this on
 every ``blk_`` and ``attr_`` link, and the clusters must obey it on ``rec_``. The block's
-valid outputs come from flops and do not depend on the ready inputs in the same cycle. A
+valid outputs come from flops, each ANDed with the synchronized core reset, and do not
+depend on the ready inputs in the same cycle. A
 ready input may stay low for any number of cycles, and the block then holds its outputs.
 
-``rec_ready[c]`` comes from a flop. It is high in exactly the cycles in which cluster c's
+``rec_ready[c]`` comes from a flop ANDed with the synchronized core reset. It is high in exactly the cycles in which cluster c's
 4-entry input buffer holds fewer than four records, except while the core is in reset or
 waiting after it. A record is held from the edge that transfers it until the third edge
 after, or longer while a tile that it goes to is not ready for it. One record per cycle can
@@ -462,22 +463,24 @@ finished (see Release), no request, tag or response is in the fetch crossbar, an
 is pending. It therefore waits for every triangle in a tile's setup, walker and block FIFO.
 It does not wait for block records or beats in the links' output stages. A release is pending
 from the arrival of a batch's end-of-batch record until its ``rec_release`` pulse, or until a
-core reset. A commit made while
-``STATUS.idle`` is 1 changes no walk in progress. ``STATUS.bank_error`` is sticky until a core
-reset. ``STATUS.commit_pending`` equals ``COMMIT`` bit 0.
+core reset. A commit made while ``STATUS.idle`` is 1 changes no walk in progress.
+``STATUS.bank_error`` is sticky until a core reset. ``STATUS.commit_pending`` equals ``COMMIT``
+bit 0.
 
-``idle``, ``bank_error`` and ``ACTIVE_BEATS`` come from the ``clk`` domain through two-flop
-synchronizers, so they show a change two to three ``pclk`` cycles late. A read that completes
-within the first two ``pclk`` cycles after ``pready`` rises may return the synchronizers'
-reset values (idle 0, bank error 0, active beats 6).
+``idle`` and ``bank_error`` come from the ``clk`` domain through two-flop synchronizers, so
+they show a change two to three ``pclk`` cycles late. ``ACTIVE_BEATS`` comes through a two-flop
+synchronizer for each bit, and a read takes a sample only when it equals the sample before it,
+so it shows a change three to four ``pclk`` cycles late and never a count that was not active.
+A read that completes within the first two ``pclk`` cycles after ``pready`` rises (three for
+``ACTIVE_BEATS``) may return the reset values (idle 0, bank error 0, active beats 6).
 
 Commit
 ------
 
 A write of 1 to ``COMMIT`` bit 0 launches a commit. From its completing edge the commit is
 pending. The ``clk`` side copies the staged map and beat count into the active configuration
-in one cycle, and the commit stops being pending when the request and acknowledge have both
-returned to 0 in the ``pclk`` domain. With both clocks running and no reset, a commit stops
+in one cycle, and the commit stops being pending one ``pclk`` edge after the request and the
+synchronized acknowledge have both returned to 0 in the ``pclk`` domain. With both clocks running and no reset, a commit stops
 being pending within eight ``pclk`` cycles, and ``ACTIVE_BEATS`` then shows the committed
 beats. The tiles' ``cfg_`` registers follow the active configuration one to two cycles after
 the copy.
@@ -516,6 +519,8 @@ third when it resolves the rise late).
 While ``rst_n`` is low, and until its synchronizers release:
 
 - ``rec_ready``, ``rec_release``, ``freq_valid``, ``blk_valid`` and ``attr_valid`` are low.
+  They fall with ``rst_n`` itself, so no transfer completes at the edge that clears the logic
+  behind them.
 - ``frsp_valid`` and ``frsp_data`` are ignored and raise no error.
 - Every ``clk`` register is cleared. Tokens go to 0, record credits to 4 and request credits
   to 5. All buffers, queues, FIFOs, tags, markers and release counts empty, ``seq`` starts
@@ -525,9 +530,11 @@ While ``rst_n`` is low, and until its synchronizers release:
 
 Records, requests, block records and beats in flight are lost, and no ``rec_release`` comes
 for a batch that was not released before the reset. The APB registers, the staged
-configuration and a pending commit are kept. After the release ``rec_ready`` stays low until
-the ``clk`` side has sampled the commit request through its synchronizer, and a pending
-commit is applied in the cycle in which that wait ends. ``rec_ready`` rises within eight
+configuration and a pending commit are kept. A commit that is pending when ``rst_n`` falls
+stays pending, and ``COMMIT`` bit 0 reads 1, until it has been applied after the reset. After
+the release ``rec_ready`` stays low until the ``clk`` side has sampled the commit request and
+the pending bit through their synchronizers, and a pending commit is applied in the cycle in
+which that wait ends. ``rec_ready`` rises within eight
 ``clk`` cycles after ``rst_n`` rises, and at the earliest one cycle after the configuration
 that will govern the first record is active. A response with no tag is ignored while
 ``rst_n`` is low and in the cycles that end at the first L + 2 ``clk`` edges after ``rst_n``

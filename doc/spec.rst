@@ -293,7 +293,12 @@ Software writes the staged map and beat count over APB and then launches a commi
 four-phase request and acknowledge carries it into the ``clk`` domain. The ``pclk`` side
 holds the request high with the staged values stable. The ``clk`` side copies them into the
 active configuration and raises the acknowledge, and each side drops its signal when it sees
-the other's. The active 192-bit map is held twice, once in each half of the strip, and both
+the other's. A core reset clears the acknowledge and the active configuration, so a commit
+that is pending when it comes is applied again after it. The ``pclk`` side raises the request
+again and holds it through the reset and for two edges after its copy of the reset releases,
+and the ``clk`` side applies the commit at the end of its wait after the reset from a
+synchronized copy of the pending bit, even before the raised request has passed its own
+synchronizer. The commit stays pending until an apply after the reset is acknowledged. The active 192-bit map is held twice, once in each half of the strip, and both
 copies load from the staged map at the same edge, so they never differ and the commit takes
 no longer than with one copy. The west copy serves the distribution stages of clusters 0 to 3
 and columns 0 and 1, the east copy clusters 4 to 7 and columns 2 and 3. The staged map
@@ -331,8 +336,10 @@ asynchronous reset, so every other register resets synchronously, and its clock 
 during reset. Every clock gate is open while its domain is in reset.
 
 A core reset alone clears every ``clk`` register, returns the active map and beat count to
-their defaults, holds ``rec_ready``, ``freq_valid``, ``blk_valid`` and ``attr_valid`` low,
-and ignores responses. After it ``rec_ready`` stays low until the ``clk`` side has sampled
+their defaults, holds ``rec_ready``, ``rec_release``, ``freq_valid``, ``blk_valid`` and
+``attr_valid`` low, and ignores responses. Each of those five outputs is its register ANDed
+with the synchronized reset, which falls with ``rst_n``, so none stays high until the edge
+that clears the logic behind it. After it ``rec_ready`` stays low until the ``clk`` side has sampled
 the commit request again and applied any pending commit, so no record is distributed under a
 map that is about to change. This wait also covers the one cycle by which the top's and a
 tile's synchronizers may release apart.
@@ -1046,8 +1053,7 @@ run with probes inside the design (see Probes inside the design).
        then reach the tile that the committed map gives it (or the default map's, when the
        commit had completed), ``ACTIVE_BEATS`` must show the matching count, and ``rec_ready``
        must rise within eight cycles of the release.
-     - fails (a commit pending at a core reset is lost, and the five outputs are high in the
-       cycle in which ``rst_n`` falls)
+     - passes
 
 The release check in every run fails a release that comes before the bank model has returned
 every beat of every record of the batch, to every tile that took it, or that comes twice or
@@ -1156,11 +1162,10 @@ design:
   skew of the four bits takes such a mix, which simulation cannot produce. It acts only in the
   ``active_beats_skew`` run, which changes the count from 6 to 8 by a commit and back by a core
   reset at four phases while ``ACTIVE_BEATS`` is read back to back. Every read must return 6
-  or 8. That run fails on the RTL as it stands, which passes the mix to a read.
+  or 8. The run fails on the RTL before the change that asked for it (see RTL freeze).
 
 Sign-off runs ``rfe_probe_tb`` with the bench's twelve runs and ``active_beats_skew`` as an
-extra bench of the top. An
-extra bench runs in the coverage and mutant checks only, and a release run counts the bench
+extra bench of the top. An extra bench runs in the coverage and mutant checks only, and a release run counts the bench
 alone. A bind to a module that the design does not contain attaches nothing, so the probe
 bench also builds on sign-off's flattened mutant netlist, which keeps the names of the gate
 instances but has no fetch crossbar or APB register module, so ``active_beats_skew`` there
@@ -1226,6 +1231,15 @@ Changes after the freeze:
   the map crossed the centre cut on 469 nets against its 192 bits, through repeater trees
   from the one active map to eight distribution stages on both sides of the cut (see
   Crossings of the split strip).
+- ``rfe_cfg_cdc`` keeps a commit that is pending at a core reset and applies it after the
+  reset. ``rfe_link_in``, ``rfe_release``, ``rfe_fetch_xbar`` and ``rfe_link_out`` AND
+  ``rec_ready``, ``rec_release``, ``freq_valid``, ``blk_valid`` and ``attr_valid`` with the
+  synchronized core reset. ``rfe_apb_regs`` shows ``ACTIVE_BEATS`` only from a sample that
+  equals the one before it. Asked for by the failing tests ``+test=reset_commit`` (a commit
+  pending at a core reset was lost) and ``+test=reset_ports`` (the five outputs stayed high
+  until the first edge after ``rst_n`` fell) and the probe bench's
+  ``+test=active_beats_skew`` (a sample that mixed two counts was read); review rows D6,
+  C19 and C20.
 
 Mutants
 -------

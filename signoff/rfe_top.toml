@@ -57,13 +57,18 @@ reason = "The commit request from pclk is sampled by a two-flop synchronizer on 
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_cfg_cdc.pending"]
+reason = "The pending commit from pclk is sampled by a two-flop synchronizer on clk, which applies a commit that was pending through a core reset in the first cycle after the reset's wait."
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_cfg_cdc.acknowledge"]
 reason = "The commit acknowledge from clk is sampled by a two-flop synchronizer on pclk."
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_cdc.g_map_word[*].word", "u_cfg_cdc.staged_beats"]
-reason = "The staged map and beat count hold still while the request is raised, and clk loads them only after the synchronized request arrives."
+reason = "The staged map and beat count hold still while a commit is pending, and clk loads them only after the synchronized request or pending commit arrives."
 
 # Status
 [[crossing]]
@@ -74,7 +79,7 @@ reason = "The idle and bank error bits are single status flags sampled by a two-
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg_cdc.active_beats"]
-reason = "The active beat count changes only as a commit is applied, before the acknowledge that software waits for, so each bit is synchronized alone."
+reason = "Each bit of the active beat count is sampled by a two-flop synchronizer on pclk. The four bits change together at a commit's apply and at a core reset, at any time to pclk, so one sample can mix two counts. Such a sample lasts one edge, and a read takes only a sample that equals the one before it, or else the count last taken."
 
 # Scan
 [[inserted]]

@@ -53,7 +53,10 @@ module rfe_link_out #(
     end
   end
 
-  assign out_valid = out_valid_q;
+  // Drop valid as soon as the core reset is asserted
+  // The register would hold valid high until the next edge, at which the receiver would
+  // take a word that the same edge clears here.
+  assign out_valid = out_valid_q && rst_n;
   assign out_data = out_data_q;
   assign busy = out_valid_q || skid_valid_q;
 

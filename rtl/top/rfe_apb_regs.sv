@@ -49,6 +49,9 @@ module rfe_apb_regs
   logic respond;
   logic idle;
   logic bank_error;
+  logic [3:0] active_beats_sample;
+  logic [3:0] active_beats_last;
+  logic [3:0] active_beats_held;
   logic [3:0] active_beats;
 
   rfe_sync #(
@@ -60,7 +63,11 @@ module rfe_apb_regs
     .q({bank_error, idle})
   );
 
-  // Copy of a value that changes only ahead of an acknowledge
+  // Copy the active beat count
+  // The count changes at a commit's apply and at a core reset, all four bits at once and
+  // at any time to pclk, so a sample of the four synchronizers can mix two counts. Such a
+  // sample lasts one edge, because the bits settle long before the next, so a read takes
+  // only a sample that equals the one before it, and otherwise the count last taken.
   rfe_sync #(
     .WIDTH(4),
     .RESET_VALUE(DEFAULT_BEATS)
@@ -68,8 +75,20 @@ module rfe_apb_regs
     .clk(pclk),
     .rst_n(rst_n),
     .d(core_active_beats),
-    .q(active_beats)
+    .q(active_beats_sample)
   );
+
+  assign active_beats = (active_beats_sample == active_beats_last) ? active_beats_sample : active_beats_held;
+
+  always_ff @(posedge pclk) begin
+    if (!rst_n) begin
+      active_beats_last <= DEFAULT_BEATS;
+      active_beats_held <= DEFAULT_BEATS;
+    end else begin
+      active_beats_last <= active_beats_sample;
+      active_beats_held <= active_beats;
+    end
+  end
 
   // Decode the address
   assign word = paddr[11:2];

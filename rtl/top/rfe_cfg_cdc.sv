@@ -8,6 +8,7 @@ module rfe_cfg_cdc
   input  logic pclk,
   input  logic powerup_rst_n,
   input  logic apb_rst_n,
+  input  logic core_rst_pclk_n,
   input  logic [5:0] map_write,
   input  logic beats_write,
   input  logic commit_launch,
@@ -28,9 +29,14 @@ module rfe_cfg_cdc
   logic [6:0] staged_clk;
   logic active_clk;
   logic request;
+  logic request_next;
+  logic pending;
+  logic [1:0] core_reset_hold;
+  logic keep_request;
   logic acknowledge;
   logic acknowledge_seen;
   logic request_seen;
+  logic pending_seen;
   logic [1:0] primed;
   logic apply;
   logic staged_rst_n;
@@ -76,13 +82,39 @@ module rfe_cfg_cdc
   end
 
   // Hold the request until the acknowledge arrives
+  // A core reset clears the clk side's acknowledge and active configuration, so a commit
+  // that is pending when it comes raises the request again and holds it through the reset
+  // and for two pclk edges after the pclk copy of the reset releases. By then the
+  // acknowledge synchronizer holds a sample taken after the reset cleared the acknowledge,
+  // so the request falls only on an acknowledge of an apply after the reset.
+  always_ff @(posedge pclk) begin
+    if (!powerup_rst_n) begin
+      core_reset_hold <= 2'b00;
+    end else begin
+      core_reset_hold <= {core_reset_hold[0], !core_rst_pclk_n};
+    end
+  end
+
+  assign keep_request = (!core_rst_pclk_n || (core_reset_hold != 2'b00)) && pending;
+
+  always_comb begin
+    request_next = request;
+    if (commit_launch || keep_request) begin
+      request_next = 1'b1;
+    end else if (acknowledge_seen) begin
+      request_next = 1'b0;
+    end
+  end
+
+  // Keep the commit pending from the launch until one edge after the request and the
+  // synchronized acknowledge have both fallen, in one register that the clk side samples
   always_ff @(posedge pclk) begin
     if (!powerup_rst_n) begin
       request <= 1'b0;
-    end else if (commit_launch) begin
-      request <= 1'b1;
-    end else if (acknowledge_seen) begin
-      request <= 1'b0;
+      pending <= 1'b0;
+    end else begin
+      request <= request_next;
+      pending <= request_next || acknowledge_seen;
     end
   end
 
@@ -93,17 +125,22 @@ module rfe_cfg_cdc
     .q(acknowledge_seen)
   );
 
-  assign commit_pending = request | acknowledge_seen;
+  assign commit_pending = pending;
 
-  rfe_sync u_request_sync (
+  rfe_sync #(
+    .WIDTH(2)
+  ) u_request_sync (
     .clk(clk),
     .rst_n(rst_n),
-    .d(request),
-    .q(request_seen)
+    .d({pending, request}),
+    .q({pending_seen, request_seen})
   );
 
   // Apply a commit once the request has been sampled after a reset
-  assign apply = primed[1] && request_seen && !acknowledge;
+  // In the first cycle after the wait, a commit that was pending through a core reset is
+  // applied from the synchronized pending bit, before rec_ready can rise, even when the
+  // request raised again by the reset has not yet passed its synchronizer.
+  assign apply = primed[1] && ((request_seen && !acknowledge) || (!cfg_ready && pending_seen));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

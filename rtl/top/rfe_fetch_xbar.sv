@@ -37,6 +37,7 @@ module rfe_fetch_xbar
   logic [TILES-1:0][2:0] push_bank;
   logic [TILES-1:0] pop;
   logic [BANKS-1:0] grant_valid;
+  logic [BANKS-1:0] request_valid_q;
   logic [BANKS-1:0][2:0] grant_tile;
   logic arbiter_busy;
   logic [TILES-1:0] queue_busy;
@@ -179,13 +180,17 @@ module rfe_fetch_xbar
     assign selected = head_request[grant_tile[b]];
 
     // Drive the bank port
+    // The valid drops as soon as the core reset is asserted, so that no bank takes a
+    // request at the edge that clears its tag.
     always_ff @(posedge gated_clk) begin
       if (!rst_n) begin
-        bank_request_valid[b] <= 1'b0;
+        request_valid_q[b] <= 1'b0;
       end else begin
-        bank_request_valid[b] <= grant_valid[b];
+        request_valid_q[b] <= grant_valid[b];
       end
     end
+
+    assign bank_request_valid[b] = request_valid_q[b] && rst_n;
 
     always_ff @(posedge gated_clk) begin
       bank_request_data[b] <= {2'b00, grant_tile[b], selected[BEAT +: 3], selected[15:0]};
@@ -195,7 +200,7 @@ module rfe_fetch_xbar
     assign bank_tile[b] = bank_request_data[b][21:19];
 
     // Delay the tag by the bank time
-    assign tag_valid[0] = bank_request_valid[b];
+    assign tag_valid[0] = request_valid_q[b];
     assign tag_tile[0] = bank_tile[b];
     assign tag_entry[0] = bank_entry[b];
 
@@ -299,6 +304,6 @@ module rfe_fetch_xbar
     end
   end
 
-  assign busy = (queue_busy != '0) || arbiter_busy || (bank_request_valid != '0) || (tag_busy != '0) || (tile_response_valid != '0);
+  assign busy = (queue_busy != '0) || arbiter_busy || (request_valid_q != '0) || (tag_busy != '0) || (tile_response_valid != '0);
 
 endmodule

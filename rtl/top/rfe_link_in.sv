@@ -38,6 +38,7 @@ module rfe_link_in #(
   logic [ENTRIES-1:0] read_select;
   logic capture;
   logic ready_full;
+  logic ready_q;
 
   // Screen tiles of an inclusive range, modulo 8, from its octets and the tiles inside them
   function automatic logic [7:0] span(input logic [5:0] low, input logic [5:0] high);
@@ -58,7 +59,14 @@ module rfe_link_in #(
     end
   endfunction
 
-  assign capture = rec_valid & rec_ready;
+  // Drop ready as soon as the core reset is asserted
+  // The register would hold ready high until the next edge, at which a record would
+  // transfer into a buffer that the same edge clears. The capture takes the register, to
+  // keep the gate off the record inputs' path, because the reset clears every count, select
+  // and flag that a capture at that edge would change.
+  assign rec_ready = ready_q && rst_n;
+
+  assign capture = rec_valid & ready_q;
 
   // Capture straight from the port, each entry behind its own gate on the free clock
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
@@ -111,11 +119,11 @@ module rfe_link_in #(
       count <= 3'd0;
       write_select <= ENTRIES'(1);
       read_select <= ENTRIES'(1);
-      rec_ready <= 1'b0;
+      ready_q <= 1'b0;
       captured <= 1'b0;
     end else begin
       count <= count_next;
-      rec_ready <= cfg_ready && (retire || !ready_full);
+      ready_q <= cfg_ready && (retire || !ready_full);
       captured <= capture;
       if (capture) begin
         write_select <= {write_select[ENTRIES-2:0], write_select[ENTRIES-1]};
@@ -164,6 +172,6 @@ module rfe_link_in #(
   end
 
   // Keep the clock running while not ready so that ready can rise
-  assign busy = (count != 3'd0) || captured || !rec_ready;
+  assign busy = (count != 3'd0) || captured || !ready_q;
 
 endmodule

@@ -123,7 +123,8 @@ module rfe_release
       end
     end
 
-    assign rec_release[c] = pulse;
+    // Drop the pulse as soon as the core reset is asserted, as every clk output port does
+    assign rec_release[c] = pulse && rst_n;
     assign cluster_busy[c] = (waiting != '0) || pulse;
   end
 

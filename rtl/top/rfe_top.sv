@@ -153,6 +153,7 @@ module rfe_top
     .pclk(pclk),
     .powerup_rst_n(powerup_rst_n),
     .apb_rst_n(apb_rst_n),
+    .core_rst_pclk_n(core_rst_pclk_n),
     .map_write(map_write),
     .beats_write(beats_write),
     .commit_launch(commit_launch),
