@@ -1234,7 +1234,9 @@ Changes after the freeze:
 - ``rfe_cfg_cdc`` keeps a commit that is pending at a core reset and applies it after the
   reset. ``rfe_link_in``, ``rfe_release``, ``rfe_fetch_xbar`` and ``rfe_link_out`` AND
   ``rec_ready``, ``rec_release``, ``freq_valid``, ``blk_valid`` and ``attr_valid`` with the
-  synchronized core reset. ``rfe_apb_regs`` shows ``ACTIVE_BEATS`` only from a sample that
+  synchronized core reset (the tile's two in ``func`` mode only, since in test mode the
+  synchronizer passes ``rst_n`` straight to the gate, a path that the shift mode's 4,000 ps
+  output budget cannot time). ``rfe_apb_regs`` shows ``ACTIVE_BEATS`` only from a sample that
   equals the one before it. Asked for by the failing tests ``+test=reset_commit`` (a commit
   pending at a core reset was lost) and ``+test=reset_ports`` (the five outputs stayed high
   until the first edge after ``rst_n`` fell) and the probe bench's

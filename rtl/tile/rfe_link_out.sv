@@ -5,6 +5,7 @@ module rfe_link_out #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic valid_enable,
   input  logic in_valid,
   input  logic [WIDTH-1:0] in_data,
   output logic in_ready,
@@ -56,7 +57,7 @@ module rfe_link_out #(
   // Drop valid as soon as the core reset is asserted
   // The register would hold valid high until the next edge, at which the receiver would
   // take a word that the same edge clears here.
-  assign out_valid = out_valid_q && rst_n;
+  assign out_valid = out_valid_q && valid_enable;
   assign out_data = out_data_q;
   assign busy = out_valid_q || skid_valid_q;
 

@@ -36,6 +36,7 @@ module rfe_tile (
   localparam int EVALUATORS = 3;
 
   logic rst_sync_n;
+  logic valid_enable;
   logic gated_clk;
   logic gate_enable;
   logic busy_q;
@@ -53,6 +54,11 @@ module rfe_tile (
     .test_mode(test_mode),
     .rst_sync_n(rst_sync_n)
   );
+
+  // Gate the valid outputs with the synchronized reset in functional mode only
+  // In test mode the synchronizer passes rst_n, which would reach the outputs through the
+  // gate as a path that no shift-mode budget can time, and nothing there is specified.
+  assign valid_enable = rst_sync_n || test_mode;
 
   // Hold the configuration on the free-running clock, so it follows while the tile is idle
   always_ff @(posedge clk) begin
@@ -192,6 +198,7 @@ module rfe_tile (
   ) u_block_link (
     .clk(gated_clk),
     .rst_n(rst_sync_n),
+    .valid_enable(valid_enable),
     .in_valid(block_valid),
     .in_data(block_data),
     .in_ready(block_ready),
@@ -259,6 +266,7 @@ module rfe_tile (
   ) u_attr_link (
     .clk(gated_clk),
     .rst_n(rst_sync_n),
+    .valid_enable(valid_enable),
     .in_valid(beat_valid),
     .in_data(beat_data),
     .in_ready(beat_ready),
