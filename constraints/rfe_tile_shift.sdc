@@ -49,9 +49,5 @@ set_output_delay {*}$outside -min 0 $tile_out
 # Bound the core reset to one clk period, because it reaches the registers through the synchronizer bypass at any time
 set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]
 
-# Bound the core reset's path through each valid output's reset gate to one clk period beyond the output budget,
-# because test mode passes rst_n to the gates as to the registers, and the tester reads the outputs at that budget
-set_max_delay [expr {909 + 4000}] -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {blk_valid attr_valid}]
-
 # Drop the hold check of the core reset, because the tester holds it steady while the chains shift
 set_false_path -hold -from [get_ports rst_n]
