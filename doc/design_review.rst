@@ -361,7 +361,8 @@ run does not yet exist.
        link buffer that the same edge clears, and banks and fine rasterizers take transfers.
      - serious
      - Each of the five outputs is its register ANDed with the synchronized core reset, which
-       falls with ``rst_n``, as ``pready`` is with the APB reset (C10). The internal logic
+       falls with ``rst_n``, as ``pready`` is with the APB reset (C10). The tile's two gates
+       are open in test mode, where the synchronizer passes ``rst_n``. The internal logic
        keeps reading the register, because the reset clears all that it would change. The
        constraints' bound from ``rst_n`` takes the ports low within one period less their
        output budgets.

@@ -235,9 +235,11 @@ Core       ``rst_n`` low alone. Clears every ``clk``     ``rec_ready`` rises wit
            active map and beats to the default.          again if you want the staged map.
            ``rec_ready``, ``rec_release``,
            ``freq_valid``, ``blk_valid`` and
-           ``attr_valid`` stay low, and responses are
-           ignored. The APB registers and a pending
-           commit are kept.
+           ``attr_valid`` fall with ``rst_n`` and stay
+           low, and responses are ignored. The APB
+           registers and a pending commit are kept,
+           and ``COMMIT`` reads 1 until the commit has
+           been applied after the reset.
 APB        ``presetn`` low alone. Holds ``pready`` low   ``pready`` rises at the third ``pclk``
            and clears the APB registers, but a launched  edge after ``presetn`` rises (the fourth
            commit keeps its staged map and completes in  when the synchronizer resolves late), and
@@ -441,3 +443,14 @@ checks fails:
 
 The tile's routed utilization is 60.0% of its core after the clock tree and 468 hold buffers
 (57.7% placed, which the 58% +/- 2 target judges).
+
+Release 1.1 also predates three changes at the ports, which the reset and status rules of this
+document describe. In its layout a commit that is pending when ``rst_n`` falls can be lost
+while ``COMMIT`` reads 0 after the reset, ``rec_ready``, ``rec_release``, ``freq_valid``,
+``blk_valid`` and ``attr_valid`` stay high until the first ``clk`` edge after ``rst_n`` falls,
+and a read of ``ACTIVE_BEATS`` can return a mix of the old and new count for one ``pclk``
+cycle after a commit or a core reset. With release 1.1, ignore the five outputs at the first
+``clk`` edge after ``rst_n`` falls, wait for ``COMMIT`` to read 0 before a core reset, and read
+``ACTIVE_BEATS`` until two reads agree.
+The layout of commit cd78c28 (runs tile-21 and top-61) has the three changes; its
+release runs and hand-off views have not been made.

@@ -1250,6 +1250,8 @@ Sign-off draws mutants from the RTL and runs both benches of the top on each. Th
 checks of the top on commit 5f091de (run top-bench-1) caught 30 of 30 mutants over all modules and
 19 of 20 in control logic, against bars of 26 and 14. They drew the same mutants as run
 top-48. The bench alone, which is what a release run counts, caught 28 and 19, as in top-48.
+The whole run of commit cd78c28 (top-61) caught 30 of 30 and 19 of 20, and its one survivor is
+mutant 99 below, now at line 152.
 
 Run top-48 left three survivors, none of which changes an output of ``rfe_top``:
 

@@ -832,3 +832,63 @@ back against their sign-off figures, is recorded in `handoff_sdc.rst <handoff_sd
      - 0
      - 43,411 synthesized, 74,626 placed logic cells, 14,433 hold buffers; crossings 56.5% and 60.8%
      - `release12.rst <release12.rst>`_
+   * - top-59
+     - rfe_top
+     - trial of the reset and commit crossing mend in a scratch build, the record capture on the gated ready; slack check only
+     - +12.0 (sign-off)
+     - 0
+     - +3.0 (sign-off)
+     - not recorded
+     - not run
+     - not recorded
+     - `core_reset.rst <core_reset.rst>`_
+   * - top-60
+     - rfe_top
+     - the same with the capture on the ready register, as committed; slack check only
+     - +29.2 (sign-off)
+     - 0
+     - +7.4 (sign-off)
+     - not recorded
+     - not run
+     - not recorded
+     - `core_reset.rst <core_reset.rst>`_
+   * - tile-19
+     - rfe_tile
+     - whole sign-off run of commit bf2b19f, ``make signoff`` from a clean checkout, stopped after it: SIGNOFF FAIL on the sdc check (a 4,909 ps bound from ``rst_n`` in shift mode)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - `core_reset.rst <core_reset.rst>`_
+   * - tile-20
+     - rfe_tile
+     - whole sign-off run of commit 5437928, ``make signoff`` from a clean checkout: SIGNOFF FAIL on the sdc and exceptions checks (the same bound, now matching no path)
+     - +23.7 (sign-off)
+     - 0
+     - +1.8 (sign-off)
+     - not recorded
+     - 0
+     - 24,039 synthesized
+     - `core_reset.rst <core_reset.rst>`_
+   * - tile-21
+     - rfe_tile
+     - whole sign-off run on tile-20's build in the checkout of commit cd78c28: SIGNOFF PASS, recorded
+     - +23.7 (sign-off)
+     - 0
+     - +1.8 (sign-off)
+     - not recorded
+     - 0
+     - 24,039 synthesized, 27,095 placed
+     - `core_reset.rst <core_reset.rst>`_
+   * - top-61
+     - rfe_top
+     - whole sign-off run of the top of commit cd78c28, on the build of ``make signoff`` of commit 5437928: SIGNOFF PASS, recorded; the strip's crossings fail the project's floorplan check, every other check passes
+     - +7.8 (sign-off); flat +6.9
+     - 0
+     - +7.4 (sign-off); flat +3.3 at FF
+     - not recorded, 0 router violations
+     - 0
+     - 43,575 synthesized, 77,713 placed logic cells; crossings 56.2% and 61.2%
+     - `core_reset.rst <core_reset.rst>`_

@@ -9,7 +9,7 @@ clusters' SRAM banks through a request and a response crossbar, and feeds its fi
 with block records and attribute beats. The design has two levels: `rfe_tile`, hardened once
 and placed eight times, and `rfe_top`.
 
-![The routed top by unit (run top-48, release 1.1): the strip's link buffers, distribution, crossbars and control above the eight tiles, with the channels between them](runs/img/rfe_top_units_top48.png)
+![The routed top by unit (run top-61, commit cd78c28): the strip's link buffers, distribution, crossbars and control above the eight tiles, with the channels between them](runs/img/rfe_top_units_top61.png)
 
 **Release 1.1 is not signed off.** The `signoff` command passes both levels, but one of the
 project's own checks fails: the wires that cross the strip between the tile columns use
@@ -23,8 +23,16 @@ active map in a copy for each half of the strip and splits the crossbars' contro
 cut. Both levels pass sign-off, and the most crowded cut falls to 60.6%, 28 nets over the
 bound, but flat timing misses setup on the record inputs by 7.5 ps, so release 1.2 was not
 released and release 1.1 stays the released layout ([runs/release12.rst](runs/release12.rst)).
-Main holds the release 1.2 design. To rebuild release 1.1, check out commit e06341f and run
-`make signoff` with an empty build folder.
+To rebuild release 1.1, check out commit e06341f and run `make signoff` with an empty build
+folder.
+
+Release 1.1 and the release 1.2 design have three faults at the ports, which main mends (see
+[Main](#main) below): a commit that is pending when `rst_n` falls can be lost, the five outputs
+that accept transfers stay high until the first `clk` edge after `rst_n` falls, and
+`ACTIVE_BEATS` can read a mix of two counts. [doc/integration.rst](doc/integration.rst) says how
+to use release 1.1 around them. Main, commit cd78c28, is laid out again from its RTL (runs
+tile-21 and top-61). Both levels pass sign-off and every project check but the strip's
+crossings (61.2%), but it has no release runs or hand-off views yet.
 
 Every figure of the targets table and of the release section comes from release 1.1, the
 layout of commit e06341f: one `make signoff` from a clean checkout of that commit with an
@@ -42,6 +50,33 @@ routed tree, and clock gates of 16 registers or more given the ICGx3 drive. The 
 at commit d6f64d0, with two later changes that the specification lists. The notes for chip
 integration are [doc/integration.rst](doc/integration.rst), and `make handoff` writes the
 hand-off views to `build/handoff`.
+
+## Main
+
+The layout of commit cd78c28 was built by `SIGNOFF_ALL_RECORD=1 make signoff` from a clean
+checkout of commit 5437928 with an empty build folder. That run's tile sign-off failed on a
+shift-mode bound that 5437928 no longer needs, so the checkout was moved on to cd78c28, which
+removes that bound from the tile's shift constraints alone (not an input of the layout), and
+the sign-off runs and the project's checks were run by hand on the same builds
+([runs/core_reset.rst](runs/core_reset.rst)). The figures in this section come from those runs,
+whose sign-off figures are recorded in `runs/signoff.csv` (commit 164e462).
+
+| Step or target | Result | Run |
+|---|---|---|
+| `rfe_tile` sign-off | SIGNOFF PASS, 27 checks passed: setup +23.7 ps, hold +1.8 ps, 13.20 mW, drop 0.27% | tile-21 |
+| `rfe_top` sign-off | SIGNOFF PASS, 29 checks passed: setup +7.8 ps, hold +7.4 ps, 137.54 mW, drop 1.64%, port register skew 20.5 ps | top-61 |
+| Flat timing of both levels | pass: setup +6.9 ps, hold +10.6 ps (SS) and +3.3 ps (FF) | top-61 with tile-21 |
+| Scan shift and four-state reset in the routed netlists | pass: 62 of 62 chains; no checked output unknown | top-61 with tile-21 |
+| Idle against sustained power | pass: 4.152 against 113.144 mW, 3.7% | top-61 with tile-21 |
+| Drop at every placement at peak power | pass: 1.332% at most; the top's own worst point 1.857% on VDD, over its 1.8% share, which the check notes and does not judge | top-61 with tile-21 |
+| Mutants | top 30 of 30 and 19 of 20, tile 30 of 30 and 20 of 20 | top-61, tile-21 |
+| Cells | tile 24,039 synthesized; top 43,575 synthesized, 77,713 placed logic cells | tile-21, top-61 |
+| Strip wires | 56.2% at the centre cut and 61.2% at the most crowded cut, fails | top-61 |
+
+The new tests `+test=reset_commit`, `+test=reset_ports` and the probe bench's
+`+test=active_beats_skew` fail on the RTL of release 1.1 and pass on main. No script or patch
+of an earlier engineering change is left unused: the layout is built from the RTL, and the
+routed repair in `tools/` is a stage of every build.
 
 ## Targets
 
@@ -154,14 +189,17 @@ results to live elsewhere.
   the 12 um channel limit (top-34), the distribution guided under its clusters' pins, which
   reached 60.7% and 69.4% placed at twice the slack to repair (top-39), and release 1.2's map
   copies and split control, which reach 56.4% at the centre cut and 60.6% at the most crowded
-  cut, inside the west half of the control's guide (top-56). Listed in
-  [signoff/pending](signoff/pending); see [runs/top_route.rst](runs/top_route.rst).
+  cut, inside the west half of the control's guide (top-56). Main's layout reaches 56.2% and
+  61.2% (top-61). Listed in [signoff/pending](signoff/pending); see
+  [runs/top_route.rst](runs/top_route.rst).
 - Flat timing of the release 1.2 attempt misses setup by 7.5 ps on the record inputs, which
   flat timing counts from a mean arrival 14.2 ps after the top's own. The routed repair now
   times the inputs' setup 20 ps harder for it (commit e21bd49). The whole run of that commit
   (tile-18 and top-58) passes sign-off at both levels and every project check but the strip
-  (60.8%), so it is the candidate for release 1.2. Its release runs, hand-off views and
-  integration notes are still to be made (see [runs/release12.rst](runs/release12.rst)).
+  (60.8%) (see [runs/release12.rst](runs/release12.rst)). Main's layout of commit cd78c28,
+  which also mends the three faults at the ports, takes its place as the candidate for the
+  next release. Its release runs, hand-off views, resolved SDC files and drop maps are still to
+  be made.
 - The hold buffers: the tile's fell from 1,416 to 468 (record and configuration inputs now
   timed from their earliest change, and the repair pads only ends that miss its margin), and
   the whole die's from 27,940 to 21,200, but the top's rose from 16,612 to 17,456, 4,754 over
@@ -171,7 +209,14 @@ results to live elsewhere.
   the routed repair's own margins (see [runs/top_buffers.rst](runs/top_buffers.rst)). In
   release 1.2 the tree and global-route repairs pad only ends that miss hold, which cuts the
   top's hold buffers to 14,472 and the whole die's placed instances to 290,610 (top-56), still
-  well over the requirements' estimate of about 225,000.
+  well over the requirements' estimate of about 225,000. Main's layout places 16,916 hold
+  buffers in the top (top-61); their causes were not traced again.
+- The probe bench's `active_beats_skew` run forces a mixed sample into the `ACTIVE_BEATS`
+  synchronizers only where the design keeps its `rfe_apb_regs` module. In sign-off's flattened
+  mutant netlist the probe attaches nothing, so there the run checks its reads without the
+  forced mix, and a mutant of that logic can only be caught by the reads; the run prints a
+  `probes:` line that says so. Simulation cannot make the four bits arrive apart, so the
+  crossing itself rests on sign-off's crossings check of the structure.
 
 ## Release 1.1
 
