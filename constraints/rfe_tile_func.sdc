@@ -94,8 +94,10 @@ set_output_delay {*}$outside -min 0 $scan_out
 
 # Asynchronous reset
 # Bound the core reset to one clk period, because it is asserted at any time and released through the synchronizer
-# The bound also takes blk_valid and attr_valid low through the synchronizer's clear and their reset gates, within
-# one clk period less their output budget, so the top's ports are low a period after rst_n falls
+# The bound ends at the synchronizer's clear pins, where the recovery check applies, since the timer carries no
+# arrival through a flop's clear arc. The fall of blk_valid and attr_valid after rst_n falls is therefore not timed
+# as one path: the stretch from the synchronizer through their reset gates to the ports is timed only as a clk path
+# from the synchronizer's clock pin, against their output budget
 set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]
 
 # Drop the hold check of the core reset, because its release is synchronized

@@ -108,9 +108,12 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
 # Asynchronous resets
 # Bound the core reset to one clk period, because it is asserted at any time and released through synchronizers
-# The bound also takes rec_ready, rec_release, freq_valid, blk_valid and attr_valid low through the synchronizers'
-# clear and the reset gate at each port, within one clk period less the port's output budget, so every port that
-# accepts transfers is low at its receiver by the first clk edge a full period after rst_n falls
+# The bound ends at the clear pins of the top's reset synchronizers, where the recovery check applies, since the
+# timer carries no arrival through a flop's clear arc; each tile's constraints bound rst_n inside the tile. The fall
+# of rec_ready, rec_release, freq_valid, blk_valid and attr_valid after rst_n falls is therefore not timed as one
+# path: the stretch from each synchronizer through the reset gate to the port is timed only as a clk path from the
+# synchronizer's clock pin, against the port's output budget (for blk_valid and attr_valid the synchronizer and
+# gate are in the tile, and the top times the stretch through the tile's timing view)
 set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]
 
 # Drop the hold check of the core reset, because its release is synchronized in each clock domain

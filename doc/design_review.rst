@@ -364,10 +364,15 @@ run does not yet exist.
        falls with ``rst_n``, as ``pready`` is with the APB reset (C10). The tile's two gates
        are open in test mode, where the synchronizer passes ``rst_n``. The internal logic
        keeps reading the register, because the reset clears all that it would change. The
-       constraints' bound from ``rst_n`` takes the ports low within one period less their
-       output budgets.
+       delay from ``rst_n`` falling to a port falling is not timed as one path: the
+       constraints' bound from ``rst_n`` ends at the synchronizers' clear pins, since the
+       timer carries no arrival through a clear arc, and the stretch from each synchronizer
+       through its gate to the port is timed as a ``clk`` path against the port's output
+       budget.
      - ``+test=reset_ports`` (``rst_n`` falls at several phases of a cycle, also for less
-       than a cycle, with records, requests and beats flowing); sign-off's slack check
+       than a cycle, with records, requests and beats flowing), a logic test that does not
+       time the fall; sign-off's slack check, for the recovery at the synchronizers and the
+       ``clk`` paths from them to the ports
    * - C20
      - ``ACTIVE_BEATS`` can read a count that was never active. A core reset or a commit
        changes the four bits of the ``clk`` count at once, asynchronously to ``pclk``, and

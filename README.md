@@ -59,7 +59,9 @@ shift-mode bound that 5437928 no longer needs, so the checkout was moved on to c
 removes that bound from the tile's shift constraints alone (not an input of the layout), and
 the sign-off runs and the project's checks were run by hand on the same builds
 ([runs/core_reset.rst](runs/core_reset.rst)). The figures in this section come from those runs,
-whose sign-off figures are recorded in `runs/signoff.csv` (commit 164e462).
+whose sign-off figures are recorded in `runs/signoff.csv` (commit 164e462). The commits on main
+after cd78c28 change only records, documents and comments in the constraints; they were not laid
+out again.
 
 | Step or target | Result | Run |
 |---|---|---|
