@@ -29,7 +29,7 @@ help:
 	@echo "make early           sign-off's early checks of both levels"
 	@echo "make model           Murphi models of the record distribution (outside CI)"
 	@echo "make ci              everything that CI runs"
-	@echo "make signoff         both levels from an empty build folder to GDS, their sign-off runs and the project's checks"
+	@echo "make signoff         empties build/, then both levels to GDS, their sign-off runs and the project's checks"
 	@echo "make signoff-dry     the steps of make signoff listed, none run"
 	@echo "                     (SIGNOFF_ALL_RELEASE=1: release runs; SIGNOFF_ALL_RECORD=1: figures to runs/signoff.csv)"
 	@echo "make handoff         GDS, netlist, SPEF, SDC, LEF and Liberty of both levels in build/handoff"
@@ -57,6 +57,7 @@ early: early-tile early-top
 ci: test tile-ci test-floorplan-check check-floorplan-tile early
 
 # Both levels from an empty build folder to GDS, sign-off of each and the project's own checks
+# The script empties the build folder first, whatever earlier runs left there.
 # The script runs independent steps side by side, logs each in build/signoff_all and ends
 # with one verdict line. Its recipe must not name make's own variable, or make -n would
 # start it.

@@ -9,7 +9,6 @@ unset MAKEFLAGS MFLAGS MAKELEVEL
 
 LOGS=${SIGNOFF_ALL_LOGS:-build/signoff_all}
 DRY=${SIGNOFF_ALL_DRY:-0}
-CLEAN=${SIGNOFF_ALL_CLEAN:-0}
 RECORD=${SIGNOFF_ALL_RECORD:-0}
 RELEASE=${SIGNOFF_ALL_RELEASE:-0}
 MAKE_CMD=${MAKE:-make}
@@ -134,17 +133,19 @@ stop_steps() {
 }
 
 # Start from a clean checkout and an empty build folder
-# The build folder keeps every earlier run of the team, so it is emptied only
-# when SIGNOFF_ALL_CLEAN=1 asks for it.
+# Every file in the build folder is made from the checkout, so the run empties
+# it first: results of earlier runs, CI's among them, must not stand in for
+# this run's. The folder may be a link; its target is emptied, not removed.
+# A dry run lists the steps and leaves the folder as it is.
 mkdir -p build
-leftovers=$(find build/ -mindepth 1 -maxdepth 1 ! -name "$(basename "$LOGS")" | head -5)
-if [ -n "$leftovers" ]; then
-  if [ "$CLEAN" = 1 ] && [ "$DRY" != 1 ]; then
-    say "emptying the build folder"
-    find build/ -mindepth 1 -maxdepth 1 ! -name "$(basename "$LOGS")" -exec rm -rf {} +
-  elif [ "$DRY" != 1 ]; then
-    echo "signoff-all: the build folder is not empty (such as $(echo "$leftovers" | head -1))."
-    echo "signoff-all: give SIGNOFF_ALL_CLEAN=1 to empty it, or move its runs elsewhere."
+if [ "$DRY" != 1 ]; then
+  leftovers=$(find build/ -mindepth 1 -maxdepth 1 | wc -l)
+  if [ "$leftovers" -gt 0 ]; then
+    say "emptying the build folder ($leftovers entries, such as $(find build/ -mindepth 1 -maxdepth 1 | head -1))"
+    find build/ -mindepth 1 -maxdepth 1 -exec rm -rf {} +
+  fi
+  if [ -n "$(find build/ -mindepth 1 -maxdepth 1 | head -1)" ]; then
+    echo "signoff-all: the build folder could not be emptied."
     echo "SIGNOFF-ALL FAIL: build folder not empty"
     exit 1
   fi

@@ -140,7 +140,7 @@ is the top's own worst cell. The limit is 2.4% at peak-load power, 3% at 1.25 ti
 | `make tile-abstract` | the tile's LEF and a Liberty view for each corner, each written in a session of its own |
 | `make top-final` | the top from synthesis to GDS with the tile's views, the tile's GDS merged in |
 | `make top-abstract` | the routed top's LEF and a Liberty view for each corner, each written in a session of its own |
-| `make signoff` | from an empty build folder: both levels to GDS, the whole sign-off run of the tile and of the top, and the project's own checks on the routed netlists, ending in one verdict line (`make signoff-dry` lists the steps; `SIGNOFF_ALL_RECORD=1` records sign-off's figures, and `SIGNOFF_ALL_RELEASE=1` makes both sign-off runs release runs, which compare with a record written before) |
+| `make signoff` | empties the build folder, then from nothing: both levels to GDS, the whole sign-off run of the tile and of the top, and the project's own checks on the routed netlists, ending in one verdict line (`make signoff-dry` lists the steps; `SIGNOFF_ALL_RECORD=1` records sign-off's figures, and `SIGNOFF_ALL_RELEASE=1` makes both sign-off runs release runs, which compare with a record written before) |
 | `make handoff` | GDS, netlist, SPEF, SDC, LEF and Liberty of both levels in `build/handoff`, the SDC of each mode and corner with its port delays resolved, and a manifest of SHA-256 and commit (`make handoff-views` gathers them from the builds as they stand; both need `HANDOFF_TILE_RUN=tile-N HANDOFF_TOP_RUN=top-N`) |
 | `make handoff-check` | the hand-off views read back: every LEF pin against its netlist, and the top timed from the tile's views against flat timing |
 | `make handoff-sdc-check` | each resolved SDC timed from the hand-off folder alone, against the committed SDC's port slacks and sign-off's worst slacks |
