@@ -195,7 +195,8 @@ PWR_TEST = $(PWR_BUILD)/test
 pwr_expect_fail = echo "test $(1): $(2)"; ($(3)) > $(PWR_TEST)/$(1).log 2>&1; status=$$?; \
   grep -E 'FAIL|fatal' $(PWR_TEST)/$(1).log | head -3; \
   if [ $$status -eq 0 ]; then echo "FAIL test $(1): the check passed on a bad input"; exit 1; fi; \
-  grep -qF "$(strip $(4))" $(PWR_TEST)/$(1).log || { echo "FAIL test $(1): the check failed for another reason"; exit 1; }; \
+  grep -qF "$(strip $(4))" $(PWR_TEST)/$(1).log || { tail -3 $(PWR_TEST)/$(1).log; \
+    echo "FAIL test $(1): the check failed for another reason"; exit 1; }; \
   echo "PASS test $(1): the check failed, as it should"
 
 pwr_expect_pass = echo "test $(1): $(2)"; ($(3)) > $(PWR_TEST)/$(1).log 2>&1 \

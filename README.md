@@ -162,7 +162,7 @@ the failing cases of the gate-level, flat timing and buffer class checks and of 
 bench, and the early sign-off checks of both levels from an empty build folder.
 
 The project needs the `signoff` command, which is the project's sign-off; OpenROAD-flow-scripts
-at `$FLOW_HOME`; Verilator; KLayout; Python 3 with matplotlib for the drop maps and layout pictures; and the team's synthesis, place-and-route, simulation and
+at `$FLOW_HOME`; Verilator; KLayout; Python 3 with the packages in `requirements.txt` (matplotlib and NumPy, for the drop maps and layout pictures; `.ci/run` installs them with pip where they are missing); and the team's synthesis, place-and-route, simulation and
 equivalence tools, which [tools/README.rst](tools/README.rst) names with their versions and
 the steps they run. Make `build/` a link to a folder outside the checkout if you want the
 results to live elsewhere.
