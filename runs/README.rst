@@ -892,3 +892,23 @@ back against their sign-off figures, is recorded in `handoff_sdc.rst <handoff_sd
      - 0
      - 43,575 synthesized, 77,713 placed logic cells; crossings 56.2% and 61.2%
      - `core_reset.rst <core_reset.rst>`_
+   * - tile-22
+     - rfe_tile
+     - whole sign-off run of commit ef4fd24, ``make signoff`` from a clean clone: SIGNOFF PASS, recorded; every figure equal to tile-21's
+     - +23.7 (sign-off)
+     - 0
+     - +1.8 (sign-off)
+     - not recorded
+     - 0
+     - 24,039 synthesized, 27,095 placed
+     - `clean_rebuild.rst <clean_rebuild.rst>`_
+   * - top-62
+     - rfe_top
+     - whole sign-off run of commit ef4fd24 in the same ``make signoff``: SIGNOFF PASS, recorded; every figure equal to top-61's; the strip's crossings fail the project's floorplan check, every other check passes
+     - +7.8 (sign-off); flat +6.9
+     - 0
+     - +7.4 (sign-off); flat +3.3 at FF
+     - not recorded, 0 router violations
+     - 0
+     - 43,575 synthesized, 77,713 placed logic cells; crossings 56.2% and 61.2%
+     - `clean_rebuild.rst <clean_rebuild.rst>`_

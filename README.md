@@ -9,7 +9,7 @@ clusters' SRAM banks through a request and a response crossbar, and feeds its fi
 with block records and attribute beats. The design has two levels: `rfe_tile`, hardened once
 and placed eight times, and `rfe_top`.
 
-![The routed top by unit (run top-61, commit cd78c28): the strip's link buffers, distribution, crossbars and control above the eight tiles, with the channels between them](runs/img/rfe_top_units_top61.png)
+![The routed top by unit (run top-62, commit ef4fd24): the strip's link buffers, distribution, crossbars and control above the eight tiles, with the channels between them](runs/img/rfe_top_units_top62.png)
 
 **Release 1.1 is not signed off.** The `signoff` command passes both levels, but one of the
 project's own checks fails: the wires that cross the strip between the tile columns use
@@ -30,9 +30,9 @@ Release 1.1 and the release 1.2 design have three faults at the ports, which mai
 [Main](#main) below): a commit that is pending when `rst_n` falls can be lost, the five outputs
 that accept transfers stay high until the first `clk` edge after `rst_n` falls, and
 `ACTIVE_BEATS` can read a mix of two counts. [doc/integration.rst](doc/integration.rst) says how
-to use release 1.1 around them. Main, commit cd78c28, is laid out again from its RTL (runs
-tile-21 and top-61). Both levels pass sign-off and every project check but the strip's
-crossings (61.2%), but it has no release runs or hand-off views yet.
+to use release 1.1 around them. Main is laid out again from its RTL by one `make signoff` of
+commit ef4fd24 (runs tile-22 and top-62). Both levels pass sign-off and every project check but
+the strip's crossings (61.2%), but it has no release runs or hand-off views yet.
 
 Every figure of the targets table and of the release section comes from release 1.1, the
 layout of commit e06341f: one `make signoff` from a clean checkout of that commit with an
@@ -53,27 +53,28 @@ hand-off views to `build/handoff`.
 
 ## Main
 
-The layout of commit cd78c28 was built by `SIGNOFF_ALL_RECORD=1 make signoff` from a clean
-checkout of commit 5437928 with an empty build folder. That run's tile sign-off failed on a
-shift-mode bound that 5437928 no longer needs, so the checkout was moved on to cd78c28, which
-removes that bound from the tile's shift constraints alone (not an input of the layout), and
-the sign-off runs and the project's checks were run by hand on the same builds
-([runs/core_reset.rst](runs/core_reset.rst)). The figures in this section come from those runs,
-whose sign-off figures are recorded in `runs/signoff.csv` (commit 164e462). The commits on main
-after cd78c28 change only records, documents and comments in the constraints; they were not laid
-out again.
+The figures in this section come from one `SIGNOFF_ALL_RECORD=1 make signoff` of commit
+ef4fd24, run from a clean clone on a newly provisioned machine, whose build folder held the
+output of an earlier target and was emptied by the run (48.8 minutes, sign-off runs tile-22 and
+top-62; [runs/clean_rebuild.rst](runs/clean_rebuild.rst)). It ends in `SIGNOFF-ALL FAIL:
+top_floorplan`, on the strip's crossings alone. The figures that the two sign-off runs recorded
+are equal byte for byte to those of tile-21 and top-61 in `runs/signoff.csv`, the earlier
+layout of the same RTL, whose sign-off runs were run by hand on the builds of an earlier
+`make signoff` ([runs/core_reset.rst](runs/core_reset.rst)). Commit ef4fd24 differs from cd78c28
+in comments of the constraints, the CI and `make signoff` scripts and documents. The commits on
+main after ef4fd24 change only records and documents; they were not laid out again.
 
 | Step or target | Result | Run |
 |---|---|---|
-| `rfe_tile` sign-off | SIGNOFF PASS, 27 checks passed: setup +23.7 ps, hold +1.8 ps, 13.20 mW, drop 0.27% | tile-21 |
-| `rfe_top` sign-off | SIGNOFF PASS, 29 checks passed: setup +7.8 ps, hold +7.4 ps, 137.54 mW, drop 1.64%, port register skew 20.5 ps | top-61 |
-| Flat timing of both levels | pass: setup +6.9 ps, hold +10.6 ps (SS) and +3.3 ps (FF) | top-61 with tile-21 |
-| Scan shift and four-state reset in the routed netlists | pass: 62 of 62 chains; no checked output unknown | top-61 with tile-21 |
-| Idle against sustained power | pass: 4.152 against 113.144 mW, 3.7% | top-61 with tile-21 |
-| Drop at every placement at peak power | pass: 1.332% at most; the top's own worst point 1.857% on VDD, over its 1.8% share, which the check notes and does not judge | top-61 with tile-21 |
-| Mutants | top 30 of 30 and 19 of 20, tile 30 of 30 and 20 of 20 | top-61, tile-21 |
-| Cells | tile 24,039 synthesized; top 43,575 synthesized, 77,713 placed logic cells | tile-21, top-61 |
-| Strip wires | 56.2% at the centre cut and 61.2% at the most crowded cut, fails | top-61 |
+| `rfe_tile` sign-off | SIGNOFF PASS, 27 checks passed: setup +23.7 ps, hold +1.8 ps, 13.20 mW, drop 0.27% | tile-22 |
+| `rfe_top` sign-off | SIGNOFF PASS, 29 checks passed: setup +7.8 ps, hold +7.4 ps, 137.54 mW, drop 1.64%, port register skew 20.4 ps | top-62 |
+| Flat timing of both levels | pass: setup +6.9 ps, hold +10.6 ps (SS) and +3.3 ps (FF) | top-62 with tile-22 |
+| Scan shift and four-state reset in the routed netlists | pass: 62 of 62 chains; no checked output unknown | top-62 with tile-22 |
+| Idle against sustained power | pass: 4.152 against 113.144 mW, 3.7% | top-62 with tile-22 |
+| Drop at every placement at peak power | pass: 1.332% at most; the top's own worst point 1.857% on VDD, over its 1.8% share, which the check notes and does not judge | top-62 with tile-22 |
+| Mutants | top 30 of 30 and 19 of 20, tile 30 of 30 and 20 of 20 | top-62, tile-22 |
+| Cells | tile 24,039 synthesized; top 43,575 synthesized, 77,713 placed logic cells | tile-22, top-62 |
+| Strip wires | 56.2% at the centre cut and 61.2% at the most crowded cut, fails | top-62 |
 
 The new tests `+test=reset_commit`, `+test=reset_ports` and the probe bench's
 `+test=active_beats_skew` fail on the RTL of release 1.1 and pass on main. No script or patch
@@ -192,13 +193,13 @@ results to live elsewhere.
   reached 60.7% and 69.4% placed at twice the slack to repair (top-39), and release 1.2's map
   copies and split control, which reach 56.4% at the centre cut and 60.6% at the most crowded
   cut, inside the west half of the control's guide (top-56). Main's layout reaches 56.2% and
-  61.2% (top-61). Listed in [signoff/pending](signoff/pending); see
+  61.2% (top-61, and again top-62). Listed in [signoff/pending](signoff/pending); see
   [runs/top_route.rst](runs/top_route.rst).
 - Flat timing of the release 1.2 attempt misses setup by 7.5 ps on the record inputs, which
   flat timing counts from a mean arrival 14.2 ps after the top's own. The routed repair now
   times the inputs' setup 20 ps harder for it (commit e21bd49). The whole run of that commit
   (tile-18 and top-58) passes sign-off at both levels and every project check but the strip
-  (60.8%) (see [runs/release12.rst](runs/release12.rst)). Main's layout of commit cd78c28,
+  (60.8%) (see [runs/release12.rst](runs/release12.rst)). Main's layout (commit ef4fd24),
   which also mends the three faults at the ports, takes its place as the candidate for the
   next release. Its release runs, hand-off views, resolved SDC files and drop maps are still to
   be made.
@@ -212,7 +213,7 @@ results to live elsewhere.
   release 1.2 the tree and global-route repairs pad only ends that miss hold, which cuts the
   top's hold buffers to 14,472 and the whole die's placed instances to 290,610 (top-56), still
   well over the requirements' estimate of about 225,000. Main's layout places 16,916 hold
-  buffers in the top (top-61); their causes were not traced again.
+  buffers in the top (top-61 and top-62); their causes were not traced again.
 - The probe bench's `active_beats_skew` run forces a mixed sample into the `ACTIVE_BEATS`
   synchronizers only where the design keeps its `rfe_apb_regs` module. In sign-off's flattened
   mutant netlist the probe attaches nothing, so there the run checks its reads without the
